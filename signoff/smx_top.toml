@@ -1,0 +1,55 @@
+# ============================================================================
+# smx_top.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/smx_top.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/smx_top/synth/smx_top.v"
+def   = "build/smx_top/final/smx_top.def"
+gds   = "build/smx_top/final/smx_top.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/smx_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/smx_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "smx_tile"
+lef  = "build/smx_tile/abstract/smx_tile.lef"
+gds  = "build/smx_tile/final/smx_tile.gds"
+lib  = { slow = "build/smx_tile/abstract/smx_tile_ss.lib", fast = "build/smx_tile/abstract/smx_tile_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan inserted by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by the flow after placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronised in its own domain"
