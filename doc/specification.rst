@@ -1,0 +1,739 @@
+=========================
+Louny-SMX specification
+=========================
+
+.. sectnum::
+   :depth: 2
+
+Design
+======
+
+Louny-SMX is the softmax-rescale and relayout unit of the shader core. It
+takes one 64x64 block of FP32 attention scores every 64 cycles, forms the
+softmax numerator of every score in FP8 E4M3 against a running row maximum,
+keeps the running row statistics of the online softmax, and delivers the E4M3
+block in A-operand register layout for the value product. Each of the 144
+shader cores holds one copy.
+
+The design is one top level, ``smx_top``, and eight copies of one hardened
+partition, ``smx_tile`` (instances ``u_tile_0`` to ``u_tile_7``). Tile t owns
+block rows 8t to 8t+7. The sixteen score buffers (``fakeram7_64x256`` behind
+the wrapper ``smx_score_ram``, instances ``u_buf_<tile>_<0|1>``) are macros of
+the top, two per tile, used as a ping-pong pair.
+
+A block flows through the design as follows. The feeder at the south edge
+takes one 2,048-bit beat per cycle, turns it into one row-major word of eight
+scores per tile and writes the words into the free buffer of each tile. While
+the words land, each tile reduces the block maximum of its eight rows and
+sends it to the maximum pass of the row statistics, which returns the new
+maximum m' and the rescale factor a of each row. When the block is complete
+the tile reads it back through its exponent lanes, each of which subtracts
+m', scales by log2(e), evaluates exp2 and rounds to E4M3. The relayout network
+merges the bytes of all tiles into A beats on the west edge. The tile also
+sums each row's E4M3 values and returns the sum with its a to the sum pass,
+which updates the running sum and emits one statistics word per valid row.
+Valid rows and the sequence start are set through registers on a
+daisy-chained ring.
+
+The units are listed in the table below. Cell counts are first estimates at
+LANES = 8 and are replaced by the first synthesis.
+
+======================= ===== =========================================================== ==============
+Unit                    Level Function                                                    Cells
+======================= ===== =========================================================== ==============
+``smx_feeder``          top   two-entry input buffer, lane unscrambling, distribution     12,000
+``smx_buffer_ctrl``     top   ping-pong state, RAM write and read sequencing, read select 2,000
+``smx_row_stats``       top   m and l of 64 rows, maximum pass and sum pass               9,000
+``smx_relayout``        top   byte permutation, register slices, west output register     3,000
+``smx_ring_node``       top   ring flits and registers, with ``smx_config_cdc``           1,000
+``smx_tile_ctrl``       tile  slice configuration, gate enables, read sequencing          500
+``smx_row_max``         tile  word maximum tree and running compare-select per row        1,500
+``smx_exp_lane``        tile  subtract, log2e multiply, exp2, E4M3 rounding (x LANES)     3,600 each
+``smx_row_sum``         tile  exact sum of a row's E4M3 values                            800
+tile boundary registers tile  words in, maxima and sums out, m' and a in, bytes out       3,000
+======================= ===== =========================================================== ==============
+
+The wrappers ``smx_score_ram``, ``smx_clock_gate``, ``smx_sync`` and
+``smx_reset_sync`` hold the only instantiated kit cells and macros.
+
+Sizing parameter
+----------------
+
+``smx_pkg::LANES`` is the number of exponent lanes per tile, a package
+constant with no instance override. It is 8 as planned, and any value from 4
+to 8 is accepted. At LANES = 4 a word spends two cycles in the lanes, the tile
+loses about a third of its cells and the throughput halves to one block per
+128 cycles. The derived constants are given in the next table.
+
+=================== ============================ ========== ==========
+Constant            Definition                   LANES = 8  LANES = 4
+=================== ============================ ========== ==========
+``WORD_CYCLES``     8 / LANES                    1          2
+``READ_CYCLES``     64 x WORD_CYCLES             64         128
+``TILE_P_LATENCY``  8 + WORD_CYCLES              9          10
+``TILE_SM_LATENCY`` TILE_P_LATENCY + 2           11         12
+``A_LATENCY``       12 + WORD_CYCLES             13         14
+=================== ============================ ========== ==========
+
+Ports
+=====
+
+The top has three data interfaces on core_clk, the ring on ring_clk and the
+scan ports. They are summarized below. Every port with its width, clock, edge
+of the die and budget is listed in the Louny-SMX interface, section 1.
+
+============== ========================================= =========== ========
+Interface      Ports                                     Clock       Edge
+============== ========================================= =========== ========
+score input    ``s_valid``, ``s_data[2047:0]``,          core_clk    south
+               ``s_ready``
+A operand      ``a_valid``, ``a_data[511:0]``            core_clk    west
+statistics     ``st_valid``, ``st_data[71:0]``           core_clk    west
+ring           ``ring_in_*``, ``ring_out_*``             ring_clk    north
+scan           ``scan_en``, ``scan_in[16:0]``,           both        north
+               ``scan_out[16:0]``
+============== ========================================= =========== ========
+
+The score input is a valid/ready stream and transfers a beat in every cycle
+in which ``s_valid`` and ``s_ready`` are both 1. The A-operand and statistics
+ports are valid-only and cannot be stalled.
+
+Formats and orders
+==================
+
+Block row r = 8t + i is row i of tile t, and block column k = 8c + u is
+column u of column group c. Scores are FP32 bit patterns, and any pattern is
+accepted. Masked entries arrive as -inf.
+
+Score beat
+----------
+
+A block is 64 beats. Beat b = 8i + c carries row 8t + i of every tile t and
+columns 8c to 8c + 7, in accumulator order. Score (8t + i, 8c + u) sits in
+lane e of the beat, bits ``[32e+31:32e]``, where
+
+    e = 16 floor(t/2) + 4 floor(u/2) + 2 (t mod 2) + (u mod 2).
+
+A tensor-core thread therefore holds a 2x2 quad of a tile pair. Blocks follow
+each other with no marker and are counted from reset, beat 0 of a block being
+the first beat accepted after the previous block's beat 63.
+
+Row-major word
+--------------
+
+The feeder turns beat b into one 256-bit word per tile, with
+``W[32u+31:32u]`` = score (8t + i, 8c + u), and writes it at RAM address b.
+The eight words of a row therefore arrive on consecutive beats.
+
+A-operand beat
+--------------
+
+Read word (i, c) of every tile gives one 512-bit A beat, in which
+
+    ``a_data[32 (8 floor(u/4) + t) + 8 (u mod 4) +: 8]`` = P(8t + i, 8c + u).
+
+Each 32-bit register holds four consecutive columns of one row. The lower
+half of the beat holds the first column quad of the eight rows, the upper half
+the second. A block gives 64 A beats in the order b = 8i + c, whatever its
+mask, and the bytes of rows that are not valid in the block are 0.
+
+Statistics word
+---------------
+
+One statistics word is emitted for each valid row of each block. Its fields
+are given below.
+
+========== ====================================================
+Bits       Content
+========== ====================================================
+71         sequence start flag of the block
+70         every score of the row in this block is masked
+69:64      row r
+63:32      rescale factor a (FP32)
+31:0       running sum l' (FP32)
+========== ====================================================
+
+The words of a block come in the order i = 0 to 7 outer and t = 0 to 7 inner
+(row 8t + i), valid rows only. All words of block n come before any word of
+block n + 1.
+
+Arithmetic
+==========
+
+The results are bit exact against the reference model (``model/smx_model``),
+which implements this section. FP32 operations follow section 4.2, and the
+exp2 evaluation is the fixed-point algorithm of section 4.5.
+
+Score canonicalization
+----------------------
+
+Every score is canonicalized where it enters the row maximum and where it
+enters an exponent lane. The mapping is given below. No -0, subnormal, NaN or
++inf exists after it.
+
+=================================== ================================
+Input                               Canonical value
+=================================== ================================
+exponent field 0, either sign       +0 (``0x00000000``)
+NaN                                 -inf (``0xFF800000``), masked
++inf                                largest finite (``0x7F7FFFFF``)
+-inf and normal numbers             unchanged
+=================================== ================================
+
+FP32 operations
+---------------
+
+Every FP32 operation takes subnormal inputs as zero and computes the exact
+result. The result is rounded to 24 significant bits, to nearest with ties to
+even, over an unbounded exponent. A rounded magnitude below 2^-126 then gives
++0 and one of 2^128 or more gives infinity with the sign of the result. An
+exact zero result is +0. For -inf operands, -inf - x = -inf for finite x,
+-inf - (-inf) = -inf, and -inf x c = -inf for c > 0. A finite x minus -inf
+never occurs.
+
+Maximum
+-------
+
+Canonical values are ordered by an integer compare of their sign-magnitude
+keys (the magnitude, negated when the sign is set). The block maximum M of a
+row is the maximum of its 64 canonical scores, and is -inf when every score
+is masked. The new maximum is m' = max(m_eff, M), where m_eff is -inf if the
+block starts a sequence or the row's maximum is empty (section 6.2), and the
+running maximum m otherwise.
+
+Numerator
+---------
+
+Each score x of a valid row gives one E4M3 byte p. If m' = -inf, then p = 0.
+Otherwise
+
+    d = FP32(canon(x) - m'),    y = FP32(d x LOG2E),    p = E4M3(EXP2(y)),
+
+with LOG2E the FP32 constant ``0x3FB8AA3B``. Because canon(x) <= m', d is
+never above 0, and p is never above 1.0. The product is rounded once, exactly
+as section 4.2 says, whatever the multiplier structure.
+
+EXP2
+----
+
+EXP2(y) is defined for y <= 0 or y = -inf and returns a flag ``zero``, an
+exponent n and a 17-bit significand F with the value 2^n F / 2^16.
+
+#. If y = -inf or abs(y) >= 256, ``zero`` is set and nothing else matters.
+#. Y = round(y x 2^16) as a signed integer, rounding the magnitude to nearest
+   with ties to even and then applying the sign.
+#. n = floor(Y / 2^16) (an arithmetic shift right by 16), so -256 <= n <= 0.
+#. f = Y mod 2^16 (the low 16 bits of Y), j = f >> 9 (7 bits) and
+   r = f & 0x1FF (9 bits).
+#. F = T[j] + ((S[j] r + 2^11) >> 12).
+
+The tables hold
+
+    T[j] = round(2^(j/128) x 2^16)  (17 bits),
+    S[j] = round(2^(j/128) x ln 2 x 2^12)  (13 bits),
+
+for j = 0 to 127, rounded to nearest. No entry lies within 10^-30 of a tie.
+The model computes them at 50 digits and checks every T entry against exact
+integer bounds, and checks 65536 <= F < 131072 for every j and r. The ends of
+the tables are given below, so that a generated copy can be checked.
+
+======= ======= =======
+j       T[j]    S[j]
+======= ======= =======
+0       65536   2839
+1       65892   2855
+64      92682   4015
+127     130364  5648
+======= ======= =======
+
+F is at most 131069 (j = 127, r = 511). Against the exact 2^(f/2^16) x 2^16,
+F errs by less than 2.7 units.
+
+EXP2 to FP32
+------------
+
+The rescale factor is the FP32 pattern of the EXP2 result. If ``zero`` is set
+or n + 127 <= 0, the result is +0. Otherwise it is
+``{1'b0, 8'(n + 127), 23'((F - 65536) << 7)}``. An argument y = +0 gives
+exactly 1.0 (``0x3F800000``).
+
+E4M3 rounding
+-------------
+
+The numerator byte has sign 0, a 4-bit exponent with bias 7 and a 3-bit
+mantissa, with subnormals. It is formed from the EXP2 result as follows.
+
+#. If ``zero`` is set, p = 0x00.
+#. If n >= -6, q = round(F / 2^13) with ties to even (8 <= q <= 16). If
+   q = 16, q becomes 8 and n becomes n + 1. Then p = ((n + 7) << 3) | (q - 8).
+#. If n < -6, q = round(F / 2^(7 - n)) with ties to even and p = q. A shift
+   of 18 or more gives 0, and q = 8 encodes 2^-6 (``0x08``) correctly.
+
+Values of exactly 2^-10 round to 0, and values just above it to 2^-9.
+
+Block sum
+---------
+
+Each byte p maps exactly to an integer in units of 2^-9. A normal byte with
+exponent field E >= 1 and mantissa m gives (8 + m) << (E - 1), and a
+subnormal byte gives m. The block sum S of a row is the sum of its 64 values,
+16 bits unsigned (7 integer and 9 fraction bits, at most 32768). Bytes of
+rows that are not valid are 0, and their S is not used.
+
+Rescale factor and running sum
+------------------------------
+
+For each row of each block:
+
+    a = 1.0 if m' = -inf, else EXP2_FP32(EXP2(FP32(FP32(m_eff - m') x LOG2E))),
+
+    l' = FP32(FP32(l_eff x a) + FP32(S x 2^-9)).
+
+m_eff = -inf with a finite m' gives d = -inf and a = +0. l_eff is 0 if the
+block starts a sequence or the row's sum is empty, and the running sum l
+otherwise. A row whose 64 scores are all masked then gives m' = m, a = 1.0,
+S = 0 and l' = l without a special case, and bit 70 of its statistics word is
+set. The two roundings of the running sum are separate, and a fused
+multiply-add gives different results (for example l = ``0x4AC599F4``,
+a = ``0x3C497680``, S = 16341 gives l' = ``0x479B914D``, not ``0x479B914E``).
+
+Reference values
+----------------
+
+The values below come from the model and are checked by its tests.
+
+=============================================== ==================================
+Case                                            Result
+=============================================== ==================================
+m = ``0xBF8B33E9``, m' = ``0x41BE7A66``         a = ``0x2D876000`` (1.5390356e-11)
+x = -1.0, m' = 0                                p = ``0x2C`` (0.375)
+maxima 0, 1.0, 1.0, all scores at the maximum   second block a = ``0x3EBC5B00``,
+                                                l' = ``0x42AF16C0`` (87.5444)
+third block of the same sequence                a = 1.0, l' = ``0x43178B60``
+=============================================== ==================================
+
+The first case differs from the exact e^(m - m') by 6.5 x 10^-6 relative.
+
+Timing and throughput
+=====================
+
+Block schedule
+--------------
+
+Beat b of block n is written at RAM address b. Row i's block maximum leaves
+the tile ``TILE_BM_LATENCY`` (5) cycles after its eighth word is at the tile,
+and the maximum pass returns m' and a for that row within 40 cycles. The read
+of block n starts in the cycle after its last write and reads address b in its
+b-th cycle (at LANES = 4, in its 2b-th), while block n + 1 is written into the
+other buffer. After a row's last word the tile returns S with a to the sum
+pass, which forms l' and emits the statistics word.
+
+Each tile keeps one m' and one a per row, replaced only after that row's last
+read of the previous block. The maximum pass writes only m and the sum pass
+writes only l, so the two blocks of a row that are in flight never share a
+value.
+
+Latency
+-------
+
+The latency from the clock edge at which a RAM samples its read address to the
+byte on ``a_data`` is fixed at ``A_LATENCY`` cycles. Its stages are given
+below.
+
+======================================================= ========= =========
+Stage                                                   LANES = 8 LANES = 4
+======================================================= ========= =========
+RAM read, captured in the tile input register           1         1
+exponent lane (subtract 2, multiply 2, exp2 2, round 1) 7         8
+tile output register                                    1         1
+relayout register slices                                3         3
+west output register                                    1         1
+total (``A_LATENCY``, limit 16)                         13        14
+======================================================= ========= =========
+
+The latency is checked inside the tile by an RTL assertion on
+``TILE_P_LATENCY``. Because the feeder's own depth is fixed, the delay from
+the acceptance of a block's last beat to its first A beat is also one fixed
+number, the same for every block, and the testbench checks that.
+
+Throughput and back-pressure
+----------------------------
+
+At LANES = 8 a block is read in 64 cycles while the next is written, so
+``s_ready`` stays 1 in steady state and the throughput is one block per 64
+cycles. At LANES = 4 a block is read in 128 cycles. ``s_ready`` then admits
+block n + 1 from the 64th cycle of block n's read and block n + 2 only after
+block n's read has ended, so that a row's m' is never replaced while that row
+is still read. The throughput is one block per 128 cycles, and the A beats of
+a block come on every other cycle.
+
+``s_ready`` is a register. The feeder has a two-entry input buffer, so a beat
+offered while ``s_ready`` is 0 is never lost and a beat accepted is never
+dropped except by a core reset. Gaps in ``s_valid`` delay a block and do not
+change any result.
+
+Block tags and row statistics
+=============================
+
+Block tags
+----------
+
+The valid-row mask and the sequence-start flag in force are sampled at the
+first write of each block and stored with that buffer half. This tag travels
+with the block through the read, the lanes, the relayout and both passes of
+the row statistics, and every gate enable is taken from it. A commit therefore
+never changes a block that has started. A tile whose eight rows are all
+invalid in a block is gated for that block, and its rows are taken as M = -inf
+and S = 0.
+
+Row statistics
+--------------
+
+The row statistics hold, for each row r, the running maximum m[r], the
+running sum l[r] and two empty flags, ``empty_m[r]`` and ``empty_l[r]``. The
+empty flags are clocked outside the row's clock gate. After a core reset every
+row is empty. The maximum pass and the sum pass each visit all 64 rows of
+every block once, valid or not, in statistics order, and update a row as shown
+below.
+
+=============================== ===================================== ======================================
+Row in the block                Maximum pass                          Sum pass
+=============================== ===================================== ======================================
+valid                           m[r] = m', ``empty_m[r]`` = 0         l[r] = l', ``empty_l[r]`` = 0, word sent
+not valid, block starts         ``empty_m[r]`` = 1                    ``empty_l[r]`` = 1
+not valid, no start             unchanged                             unchanged
+=============================== ===================================== ======================================
+
+A sequence start therefore clears every row, valid or not. A row that was not
+valid in the block that started the sequence begins from m = -inf and l = 0
+when it next becomes valid, even without a new start.
+
+Ring
+====
+
+The ring is a daisy chain of nodes on ring_clk, one per shader core, driven
+by a ring controller. It carries 32-bit flits, one per cycle, with no
+back-pressure.
+
+Flit format
+-----------
+
+The fields of a flit are given below.
+
+========== ============== ====================================================
+Bits       Field          Values
+========== ============== ====================================================
+31:30      operation      0 write, 1 read, 2 read response, 3 pass
+29:22      hop count      number of nodes to pass before the target
+21:16      register       register number
+15:0       data           write data or read data
+========== ============== ====================================================
+
+Node rules
+----------
+
+Each node has one register stage from ``ring_in`` to ``ring_out`` and treats
+an incoming flit as follows.
+
+============================== ===================================================
+Flit                           Output one cycle later
+============================== ===================================================
+operation 2 or 3, any hop      the same flit, unchanged
+operation 0 or 1, hop not 0    the same flit with the hop count decreased by one
+operation 0, hop 0             nothing (``ring_out_valid`` = 0), register written
+operation 1, hop 0             operation 2, hop 0, same register, register value
+============================== ===================================================
+
+A read response therefore travels to the controller past every later node,
+whatever its hop count.
+
+Registers and commit
+--------------------
+
+The registers are ROWS0 to ROWS3 (the 64-bit valid-row mask), CTRL and
+STATUS. Their map is in the Louny-SMX interface, section 2. A write of CTRL
+with bit 0 set is a commit. It copies ROWS0 to ROWS3 into the committed mask,
+marks the commit queued, and adds bit 1 (sequence start) to the queued start.
+The queued commit is sent to the core by the handshake of section 8. STATUS
+bit 0 is 1 from the commit until the core has copied it. Software must see it
+read 0 before it sends the first block of a new sequence, so that the block
+takes the new mask and the start.
+
+A commit made while a transfer is in progress is not lost. It stays queued
+and is sent after the transfer, with the latest committed mask and every start
+not yet sent. Successive commits therefore merge, and a start is never
+dropped by a later commit without a start.
+
+Configuration handshake
+=======================
+
+The configuration crosses from ring_clk to core_clk by a four-phase level
+handshake in ``smx_config_cdc``. The steps are as follows.
+
+#. Ring side. When the request and the synchronized acknowledge are both 0
+   and a commit is queued (or the core has signalled that it needs a copy),
+   the committed mask and queued start are loaded into a held register, the
+   request is raised and the queue is cleared.
+#. The request passes ``smx_sync`` into core_clk. When the core sees it and
+   its acknowledge is 0, it copies the held mask into its configuration at
+   once, adds the held start to its pending start, marks its configuration
+   valid and raises the acknowledge.
+#. The acknowledge passes ``smx_sync`` into ring_clk. The ring side then
+   drops the request, and the core drops the acknowledge when it sees the
+   request fall.
+
+The held register has no reset and changes only while the request is 0. The
+core's need flag is 1 while its configuration is not valid and is
+synchronized into ring_clk. At the first write of a block the core samples its
+configuration and pending start into the block tag and clears the pending
+start. A copy made in the same cycle as that first write applies to the next
+block. A pending start is kept until a block takes it, so a second copy
+without a start never clears it.
+
+A level handshake cannot lose step when one side is reset, because each side
+acts on levels that the other still holds.
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each
+passes ``smx_reset_sync`` (two flops) into its own clock and is then
+distributed as a registered synchronous reset. Each tile registers its reset
+once more. While a domain is in reset its ports accept nothing.
+
+Effect of each reset alone
+--------------------------
+
+The effect of each reset, asserted while the other domain runs, is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Domain in reset
+     - Other domain
+   * - ``core_rst_n``
+     - Pipelines, buffers, block tags and the row statistics are cleared,
+       every row is empty, the pending start is set and the configuration is
+       not valid. Beats and blocks in flight are discarded. ``s_ready`` is 0
+       until the configuration has arrived again.
+     - The ring registers, the committed mask and the queue are kept. The ring
+       side answers the need flag with the committed mask. A transfer in
+       progress completes with the held data.
+   * - ``ring_rst_n``
+     - ROWS0 to ROWS3 return to ``0xFFFF``, the committed mask to all ones and
+       CTRL to 0. The queue, the queued start and the request are cleared.
+       Every flit is dropped and none is sent.
+     - The core keeps its configuration and pending start and runs blocks with
+       them until the next commit. A transfer cut by the reset is either
+       completed with the held data or not taken.
+
+After a core reset the first block starts a sequence. After a ring reset
+every row is valid and no start is queued.
+
+Reset timing
+------------
+
+The cycle counts that verification needs are given below. Edge k of a clock
+counts from the first edge at which its reset pin is sampled at the new level
+(edge 1).
+
+=========================================== ==========================================================
+Event                                       Cycle
+=========================================== ==========================================================
+``ring_rst_n`` released                     flits sampled at edges 1 to 3 are dropped, the node
+                                            takes flits from edge 4
+``ring_rst_n`` asserted                     flits sampled at edges 1 to 3 are still taken, every flit
+                                            from edge 4 is dropped and ``ring_out_valid`` is 0 from
+                                            edge 4
+``core_rst_n`` asserted                     the top's registers are reset from edge 4 and the tiles'
+                                            from edge 5. ``s_ready`` is 0 at edge 4 at the latest.
+                                            Beats and blocks still in flight are discarded.
+                                            ``a_valid`` and ``st_valid`` are 0 from edge 4 until
+                                            new blocks emerge
+``core_rst_n`` released                     ``s_ready`` stays 0 until the configuration has arrived
+                                            through the handshake, and a beat is accepted from the
+                                            first edge at which it is 1
+=========================================== ==========================================================
+
+Clocking, clock gating and scan
+===============================
+
+Clocks
+------
+
+``core_clk`` runs at 1.18 GHz (847 ps) and ``ring_clk`` at 100 MHz (10 ns).
+They are asynchronous to each other, and the only crossing is the handshake
+of section 8 with its need flag. ``core_clk`` enters at the middle of the
+south edge. The top's tree climbs to the centre of the L and branches to the
+eight tile clock pins and to the top's register groups. Each tile has its own
+tree with an insertion delay target of 150 ps, and the top balances its own
+registers against the tile pins plus that delay. The RAM clock pins are hung
+on the tree about 60 ps ahead of the registers that drive their inputs. This
+meets the RAMs' 50 ps hold time with few buffers and gives the read data the
+same time back. ``ring_clk`` reaches only the ring node and its side of the
+crossing.
+
+Clock gating
+------------
+
+Clock gating uses ``smx_clock_gate`` in two levels. One gate at each tile's
+clock entry is open while the tile's slice is valid in a block being written
+or read, while its pipeline is busy, or while m' for a valid row arrives.
+Fine gates on each pipeline register group follow the valid of that group.
+``smx_tile_ctrl``, the enable registers, the boundary registers of the valid
+and control signals and the tile's reset stage are clocked from the ungated
+branch. Every enable comes from a register one cycle ahead and is forced open
+while reset is asserted, so that reset reaches every flop. At least 92% of
+the flops are behind a gate.
+
+Scan
+----
+
+Scan is full, with 17 top-level chains. The mode ``func`` holds ``scan_en`` at
+0. The mode ``shift`` holds it at 1, runs both clocks at 100 MHz and opens
+every clock gate through its test enable. The chains are connected as given
+below.
+
+=============== ================================================================
+Chain           Content
+=============== ================================================================
+2t (t = 0..7)   a segment of top flops, then chains 0 and 1 of tile t
+2t + 1          a segment of top flops, then chains 2 and 3 of tile t
+16              the ring_clk flops alone
+=============== ================================================================
+
+Each of chains 0 to 15 holds about 3,200 flops. Chain 16 is kept apart so
+that no chain crosses between the asynchronous clocks. The flow's constraints
+leave ``scan_en`` free so that the shift paths get hold repair. The chains
+are stitched by location after the first global placement.
+
+Floorplan
+=========
+
+The outline is a square bounding box with its north-east quarter cut out for
+the load-store unit, which leaves an L. The notch has placement and routing
+blockages on every layer and no power grid. The sizes in this section are a
+first estimate and are replaced by figures from synthesis.
+
+Sizes
+-----
+
+The sizes are derived in the next table.
+
+=================================================== ==========================================
+Item                                                Estimate
+=================================================== ==========================================
+tile: 36,000 cells x 0.11 um2 x 1.2 growth / 0.68   7,000 um2 (about 70 x 100 um)
+score buffer                                        33.25 x 46.8 um, two stacked, 33.25 x 93.6 um
+cluster: tile, 12 um channel, RAM column            about 115 x 100 um
+south strip and horizontal channel                  12 um and 38 um high, full width
+south arm height: 12 + 38 + 100 + 12 + 100          262 um, rounded to 265 um
+bounding box                                        about 530 x 530 um, notch 265 x 265 um
+top cells: about 30,000, 14,000 of them flops       6,500 um2
+=================================================== ==========================================
+
+Arrangement
+-----------
+
+Each cluster is a tile with its two RAMs in a column beside it, their pin
+edges facing the tile across a 12 um channel. Six clusters stand in the south
+arm in three columns of two, above the strip and the horizontal channel. Tile
+pair (0, 1) is at the east, then (2, 3) and (4, 5). Pair (6, 7) stands side
+by side in the north-west quarter. The hub (row statistics, relayout merge,
+output registers and buffer control) fills the west end of the south arm,
+beside the west pins. The north-west quarter keeps spare room in this
+arrangement.
+
+Pins, layers and channels
+-------------------------
+
+The pin sides are as follows. Score pins are on the south edge, grouped by
+tile pair (512 bits each) in the same east-to-west order as the clusters, so
+that every word runs north on M7 to its tile. Pair (6, 7) climbs the west arm
+past the hub. ``core_clk`` and ``core_rst_n`` are at the middle of the south
+edge. A-operand and statistics pins are on the west edge. Ring, scan and
+``scan_en`` pins are on the north edge of the west arm.
+
+Tiles route on M1 to M6 and the top on M1 to M7, over the tiles on M7 alone.
+M7 is vertical, so every east-west run of the top uses the horizontal channel.
+The relayout bytes, block maxima and block sums run south on M7 over the tiles
+into that channel and west along it to the hub, with register slices there.
+Channels between hard macros are at most 12 um wide. Top-level repeaters and
+pipeline registers stand in the channels, the south strip and the hub. The
+tile outline is sized as the synthesized area x 1.2 / 0.68, for a final
+utilization of 68%.
+
+Power
+=====
+
+The top's grid is a mesh on M8 and M9 fed at bump sites at a 50 um pitch for
+each rail, with feed points spread under each bump. It reaches the tiles' M6
+straps and the top's rails through M7. The static IR-drop limit of 2.5% per
+rail is shared between the levels because their drops add. The shares are
+given below, with each RAM taken at 2 mW.
+
+============ ==============
+Level        Static IR drop
+============ ==============
+smx_tile     0.8%
+smx_top      1.7%
+============ ==============
+
+Standard-cell power is reported at TT, 0.7 V and 25 C from the testbench's
+activity for the full, idle and decode loads on one routed database. Idle with
+the clock running must be at most 15% of full load, and decode (one of eight
+row slices valid, blocks at full rate) at most 35%.
+
+Verification
+============
+
+The reference model in ``model/`` is bit exact to section 4 and generates the
+cases in ``tests/cases/``. Its unit tests run with
+``python3 -m unittest discover -s model/tests`` from the repository root.
+
+Testbench runs
+--------------
+
+The self-checking top-level testbench is written from this specification and
+the interface document. It checks every A beat and every statistics word
+against its own scoreboard and the model's cases, and the latency end to end.
+Each tile is tested in place. Its runs are listed below.
+
+============== =====================================================================
+Run            Content
+============== =====================================================================
+workload       16 or more back-to-back blocks, prints ``FIGURE block_cycles N``,
+               gives the activity for full-load power
+idle           clock running, no blocks, activity for idle power
+decode         one of eight row slices valid, blocks at full rate
+masked         masked entries and fully masked rows across a sequence
+sequence       sequence starts on consecutive blocks with rising maxima, and a
+               start with a narrow mask followed by a wider mask without a start
+gaps           gaps in ``s_valid`` and back-pressure
+core_reset     core reset alone in mid-traffic after an even and an odd number
+               of commits, with a beat offered in the first cycle after it
+ring_reset     ring reset alone in mid-traffic after an even and an odd number
+               of commits, with a flit in the first cycle after it
+commits        commits landing on the first, a middle and the last beat of a
+               block, a second commit during a transfer, STATUS polling
+edge           the model's lane, rescale and sum vectors and the model's block
+               stream, read-response forwarding with hop count 0
+============== =====================================================================
+
+Project scripts
+---------------
+
+The project's own scripts cover what the sign-off command does not measure:
+utilization and channel widths, the Vt mix, the share of flops behind clock
+gates, the three power loads, a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset,
+flat timing across the hierarchy, and skew and insertion delay.
+
+RTL freeze
+==========
+
+At RTL freeze the outline of section 11 is derived from the synthesized
+areas, and RTL freeze has not yet been declared.
