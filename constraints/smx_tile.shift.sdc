@@ -1,0 +1,7 @@
+# ============================================================================
+# smx_tile.shift.sdc
+# Tile constraints in scan shift mode
+# ============================================================================
+
+set sdc_mode shift
+source constraints/smx_tile.sdc

@@ -1,0 +1,72 @@
+# ============================================================================
+# report.tcl
+# Timing, area and database output of a stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Timing and area
+# ----------------------------------------------------------------------------
+proc report_stage {stage_dir} {
+  set summary [file join $stage_dir summary.rpt]
+  set paths   [file join $stage_dir paths.rpt]
+
+  with_output_to_variable setup_worst { report_worst_slack -max -digits 1 }
+  with_output_to_variable setup_tns   { report_tns -max -digits 1 }
+  with_output_to_variable hold_worst  { report_worst_slack -min -digits 1 }
+  with_output_to_variable hold_tns    { report_tns -min -digits 1 }
+  with_output_to_variable area        { report_design_area }
+
+  set block     [ord::get_db_block]
+  set cells     0
+  set registers 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    incr cells
+    if {[$master isSequential]} {
+      incr registers
+    }
+  }
+
+  set channel [open $summary w]
+  puts $channel "setup    [string trim $setup_worst]"
+  puts $channel "setup    [string trim $setup_tns]"
+  puts $channel "hold     [string trim $hold_worst]"
+  puts $channel "hold     [string trim $hold_tns]"
+  puts $channel "cells    $cells"
+  puts $channel "flops    $registers"
+  puts $channel "area     [string trim $area]"
+  close $channel
+
+  with_output_to_variable text {
+    report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+      -fields {slew cap fanout input_pins} -digits 1
+    report_checks -path_delay min -group_path_count 5 -digits 1
+  }
+  set channel [open $paths w]
+  puts $channel $text
+  close $channel
+
+  with_output_to_variable text { check_setup -verbose }
+  set channel [open [file join $stage_dir check_setup.rpt] w]
+  puts $channel $text
+  close $channel
+
+  run_hook report
+
+  puts [read [set channel [open $summary]]]
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Databases
+# ----------------------------------------------------------------------------
+# The .odb is written last, since make takes it as the mark of a finished
+# stage. The DEF serves the tools that cannot read the database.
+proc write_stage {stage_dir design} {
+  write_def [file join $stage_dir $design.def]
+  write_sdc [file join $stage_dir $design.sdc]
+  write_db  [file join $stage_dir $design.odb]
+}
