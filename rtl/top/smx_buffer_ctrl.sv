@@ -16,6 +16,7 @@ module smx_buffer_ctrl
   output logic [5:0]                   pop_beat,
   output logic                         pop_half,
   output logic [TILES-1:0]             pop_slices,
+  output logic [TILES-1:0][7:0]        pop_rows,
   input  logic                         hub_valid,
   input  logic [5:0]                   hub_beat,
   input  logic                         hub_half,
@@ -35,7 +36,6 @@ module smx_buffer_ctrl
   input  logic [TILES-1:0][1:0][255:0] ram_rdata,
 
   // Tiles
-  output logic [TILES-1:0][7:0]        wr_rows,
   output logic [TILES-1:0]             rd_valid,
   output logic [TILES-1:0][5:0]        rd_beat,
   output logic [TILES-1:0][255:0]      rd_data,
@@ -124,11 +124,11 @@ module smx_buffer_ctrl
     end
   end
 
-  assign pop_slices = (pop_beat == 6'd0) ? slices_of(cfg_rows) : slices_of(tag_rows[pop_half]);
-
-  for (genvar t = 0; t < TILES; t++) begin : g_wr_rows
-    assign wr_rows[t] = tag_rows[wr_half[t]][8*t +: 8];
-  end
+  // The rows travel with each beat through the feeder, so that the tile's
+  // wr_rows pin is driven by a register beside the tile and not by a half
+  // select at the hub.
+  assign pop_rows   = (pop_beat == 6'd0) ? cfg_rows : tag_rows[pop_half];
+  assign pop_slices = slices_of(pop_rows);
 
   // ---------------------------------------------------------------------------
   // Read sequencing

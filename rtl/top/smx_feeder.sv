@@ -20,6 +20,7 @@ module smx_feeder
   input  logic [5:0]              pop_beat,
   input  logic                    pop_half,
   input  logic [TILES-1:0]        pop_slices,
+  input  logic [TILES-1:0][7:0]   pop_rows,
 
   output logic                    hub_valid,
   output logic [5:0]              hub_beat,
@@ -29,6 +30,7 @@ module smx_feeder
   output logic [TILES-1:0]        wr_load,
   output logic [TILES-1:0][5:0]   wr_beat,
   output logic [TILES-1:0]        wr_half,
+  output logic [TILES-1:0][7:0]   wr_rows,
   output logic [TILES-1:0][255:0] wr_word
 );
 
@@ -108,14 +110,15 @@ module smx_feeder
   // Distribution pipeline
   // ---------------------------------------------------------------------------
 
-  // Every tile gets its own copy of the control so that each copy sits with
-  // its tile's slices. Words of a tile whose slice is not valid in the block
-  // are not loaded.
+  // Every tile gets its own copy of the control and of its block rows, so
+  // that each copy sits with its tile's slices. Words of a tile whose slice
+  // is not valid in the block are not loaded.
   for (genvar t = 0; t < TILES; t++) begin : g_tile_stage
     logic         valid_q [STAGES];
     logic         load_q  [STAGES];
     logic [5:0]   beat_q  [STAGES];
     logic         half_q  [STAGES];
+    logic [7:0]   rows_q  [STAGES];
     logic [255:0] word_q  [STAGES];
 
     always_ff @(posedge clk) begin
@@ -128,6 +131,7 @@ module smx_feeder
         load_q[0] <= pop_slices[t];
         beat_q[0] <= pop_beat;
         half_q[0] <= pop_half;
+        rows_q[0] <= pop_rows[t];
       end
       if (pop && pop_slices[t]) begin
         word_q[0] <= head_word[t];
@@ -145,6 +149,7 @@ module smx_feeder
           load_q[k] <= load_q[k-1];
           beat_q[k] <= beat_q[k-1];
           half_q[k] <= half_q[k-1];
+          rows_q[k] <= rows_q[k-1];
         end
         if (valid_q[k-1] && load_q[k-1]) begin
           word_q[k] <= word_q[k-1];
@@ -156,6 +161,7 @@ module smx_feeder
     assign wr_load[t]  = valid_q[STAGES-1] && load_q[STAGES-1];
     assign wr_beat[t]  = beat_q[STAGES-1];
     assign wr_half[t]  = half_q[STAGES-1];
+    assign wr_rows[t]  = rows_q[STAGES-1];
     assign wr_word[t]  = word_q[STAGES-1];
   end
 

@@ -34,9 +34,9 @@ module smx_row_stats
   output logic [71:0]          st_data
 );
 
-  // A row's m is written two cycles after the maximum pass reads it, and its
-  // l five cycles after the sum pass reads it. A row returns to either pass
-  // only after a block period (64 cycles), so neither pass needs a bypass.
+  // Each pass reads the m or l of all eight tiles' rows at its collection
+  // step and writes them back within sixteen cycles. A row returns to either
+  // pass only after a block period (64 cycles), so neither pass needs a bypass.
 
   // ---------------------------------------------------------------------------
   // Row state
@@ -70,15 +70,57 @@ module smx_row_stats
   end
 
   // ---------------------------------------------------------------------------
-  // Tile walk
+  // Collection and fetch of m
   // ---------------------------------------------------------------------------
-  logic       max_walk;
-  logic [2:0] max_tile;
+  // The staging registers sit near their tiles. One cycle after the take,
+  // their row and the m of each tile's row are copied into a local shift
+  // chain, and the walk reads only its head. This keeps the tile select and
+  // the 64-entry read of m off the long wires.
+  logic             max_gather;
+  logic [31:0]      max_collect_value [TILES];
+  logic [31:0]      max_collect_old   [TILES];
+  logic [TILES-1:0] max_collect_fresh;
+  logic [TILES-1:0] max_collect_valid;
+  logic             max_collect_start;
+  logic [2:0]       max_collect_index;
+  logic             max_walk;
+  logic [2:0]       max_tile;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      max_gather <= 1'b0;
+    end else begin
+      max_gather <= bm_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (max_gather) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        max_collect_value[tile] <= max_stage_value[tile];
+        max_collect_old[tile]   <= running_max[{3'(tile), max_stage_index}];
+        max_collect_fresh[tile] <= max_stage_start || max_empty[{3'(tile), max_stage_index}];
+        max_collect_valid[tile] <= max_stage_valid[tile];
+      end
+      max_collect_start <= max_stage_start;
+      max_collect_index <= max_stage_index;
+    end else if (max_walk) begin
+      for (int tile = 0; tile < TILES - 1; tile++) begin
+        max_collect_value[tile] <= max_collect_value[tile+1];
+        max_collect_old[tile]   <= max_collect_old[tile+1];
+        max_collect_fresh[tile] <= max_collect_fresh[tile+1];
+        max_collect_valid[tile] <= max_collect_valid[tile+1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tile walk
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       max_walk <= 1'b0;
-    end else if (bm_take) begin
+    end else if (max_gather) begin
       max_walk <= 1'b1;
     end else if (max_walk && (max_tile == 3'd7)) begin
       max_walk <= 1'b0;
@@ -86,19 +128,12 @@ module smx_row_stats
   end
 
   always_ff @(posedge clk) begin
-    if (bm_take) begin
+    if (max_gather) begin
       max_tile <= 3'd0;
     end else if (max_walk) begin
       max_tile <= max_tile + 3'd1;
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Fetch of m
-  // ---------------------------------------------------------------------------
-  logic [5:0] max_fetch_row;
-
-  assign max_fetch_row = {max_tile, max_stage_index};
 
   logic        compare_valid;
   logic [5:0]  compare_row;
@@ -118,12 +153,12 @@ module smx_row_stats
 
   always_ff @(posedge clk) begin
     if (max_walk) begin
-      compare_row       <= max_fetch_row;
-      compare_block     <= max_stage_value[max_tile];
-      compare_old       <= running_max[max_fetch_row];
-      compare_fresh     <= max_stage_start || max_empty[max_fetch_row];
-      compare_row_valid <= max_stage_valid[max_tile];
-      compare_start     <= max_stage_start;
+      compare_row       <= {max_tile, max_collect_index};
+      compare_block     <= max_collect_value[0];
+      compare_old       <= max_collect_old[0];
+      compare_fresh     <= max_collect_fresh[0];
+      compare_row_valid <= max_collect_valid[0];
+      compare_start     <= max_collect_start;
     end
   end
 
@@ -343,15 +378,59 @@ module smx_row_stats
   end
 
   // ---------------------------------------------------------------------------
-  // Tile walk
+  // Collection and fetch of l
   // ---------------------------------------------------------------------------
-  logic       sum_walk;
-  logic [2:0] sum_tile;
+  logic             sum_gather;
+  logic [15:0]      sum_collect_value  [TILES];
+  logic [31:0]      sum_collect_scale  [TILES];
+  logic [31:0]      sum_collect_old    [TILES];
+  logic [TILES-1:0] sum_collect_fresh;
+  logic [TILES-1:0] sum_collect_masked;
+  logic [TILES-1:0] sum_collect_valid;
+  logic             sum_collect_start;
+  logic [2:0]       sum_collect_index;
+  logic             sum_walk;
+  logic [2:0]       sum_tile;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sum_gather <= 1'b0;
+    end else begin
+      sum_gather <= sm_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_gather) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        sum_collect_value[tile]  <= sum_stage_value[tile];
+        sum_collect_scale[tile]  <= sum_stage_scale[tile];
+        sum_collect_old[tile]    <= running_sum[{3'(tile), sum_stage_index}];
+        sum_collect_fresh[tile]  <= sum_stage_start || sum_empty[{3'(tile), sum_stage_index}];
+        sum_collect_masked[tile] <= sum_stage_masked[tile];
+        sum_collect_valid[tile]  <= sum_stage_valid[tile];
+      end
+      sum_collect_start <= sum_stage_start;
+      sum_collect_index <= sum_stage_index;
+    end else if (sum_walk) begin
+      for (int tile = 0; tile < TILES - 1; tile++) begin
+        sum_collect_value[tile]  <= sum_collect_value[tile+1];
+        sum_collect_scale[tile]  <= sum_collect_scale[tile+1];
+        sum_collect_old[tile]    <= sum_collect_old[tile+1];
+        sum_collect_fresh[tile]  <= sum_collect_fresh[tile+1];
+        sum_collect_masked[tile] <= sum_collect_masked[tile+1];
+        sum_collect_valid[tile]  <= sum_collect_valid[tile+1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tile walk
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       sum_walk <= 1'b0;
-    end else if (sm_take) begin
+    end else if (sum_gather) begin
       sum_walk <= 1'b1;
     end else if (sum_walk && (sum_tile == 3'd7)) begin
       sum_walk <= 1'b0;
@@ -359,19 +438,12 @@ module smx_row_stats
   end
 
   always_ff @(posedge clk) begin
-    if (sm_take) begin
+    if (sum_gather) begin
       sum_tile <= 3'd0;
     end else if (sum_walk) begin
       sum_tile <= sum_tile + 3'd1;
     end
   end
-
-  // ---------------------------------------------------------------------------
-  // Fetch of l
-  // ---------------------------------------------------------------------------
-  logic [5:0] sum_fetch_row;
-
-  assign sum_fetch_row = {sum_tile, sum_stage_index};
 
   logic        product_valid;
   logic [5:0]  product_row;
@@ -393,14 +465,14 @@ module smx_row_stats
 
   always_ff @(posedge clk) begin
     if (sum_walk) begin
-      product_row       <= sum_fetch_row;
-      product_old       <= running_sum[sum_fetch_row];
-      product_fresh     <= sum_stage_start || sum_empty[sum_fetch_row];
-      product_block     <= sum_stage_value[sum_tile];
-      product_scale     <= sum_stage_scale[sum_tile];
-      product_masked    <= sum_stage_masked[sum_tile];
-      product_row_valid <= sum_stage_valid[sum_tile];
-      product_start     <= sum_stage_start;
+      product_row       <= {sum_tile, sum_collect_index};
+      product_old       <= sum_collect_old[0];
+      product_fresh     <= sum_collect_fresh[0];
+      product_block     <= sum_collect_value[0];
+      product_scale     <= sum_collect_scale[0];
+      product_masked    <= sum_collect_masked[0];
+      product_row_valid <= sum_collect_valid[0];
+      product_start     <= sum_collect_start;
     end
   end
 
@@ -540,11 +612,12 @@ module smx_row_stats
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  // A new row index may only be taken in the last cycle of the walk before it.
+  // A new row index may only be collected in the last cycle of the walk
+  // before it.
   a_bm_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    bm_take |-> !(max_walk && (max_tile != 3'd7)));
+    max_gather |-> !(max_walk && (max_tile != 3'd7)));
 
   a_sm_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    sm_take |-> !(sum_walk && (sum_tile != 3'd7)));
+    sum_gather |-> !(sum_walk && (sum_tile != 3'd7)));
 
 endmodule

@@ -102,6 +102,7 @@ module smx_top
   logic [5:0]                   pop_beat;
   logic                         pop_half;
   logic [TILES-1:0]             pop_slices;
+  logic [TILES-1:0][7:0]        pop_rows;
   logic                         hub_valid;
   logic [5:0]                   hub_beat;
   logic                         hub_half;
@@ -145,6 +146,7 @@ module smx_top
     .pop_beat    (pop_beat),
     .pop_half    (pop_half),
     .pop_slices  (pop_slices),
+    .pop_rows    (pop_rows),
     .hub_valid   (hub_valid),
     .hub_beat    (hub_beat),
     .hub_half    (hub_half),
@@ -152,6 +154,7 @@ module smx_top
     .wr_load     (wr_load),
     .wr_beat     (wr_beat),
     .wr_half     (wr_half),
+    .wr_rows     (wr_rows),
     .wr_word     (wr_word)
   );
 
@@ -164,6 +167,7 @@ module smx_top
     .pop_beat       (pop_beat),
     .pop_half       (pop_half),
     .pop_slices     (pop_slices),
+    .pop_rows       (pop_rows),
     .hub_valid      (hub_valid),
     .hub_beat       (hub_beat),
     .hub_half       (hub_half),
@@ -177,7 +181,6 @@ module smx_top
     .ram_we         (ram_we),
     .ram_addr       (ram_addr),
     .ram_rdata      (ram_rdata),
-    .wr_rows        (wr_rows),
     .rd_valid       (rd_valid),
     .rd_beat        (rd_beat),
     .rd_data        (rd_data),
