@@ -19,6 +19,7 @@ proc report_stage {stage_dir} {
   set block     [ord::get_db_block]
   set cells     0
   set registers 0
+  set flavours  [dict create L 0 R 0 SL 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
@@ -28,16 +29,22 @@ proc report_stage {stage_dir} {
     if {[$master isSequential]} {
       incr registers
     }
+    if {[regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
   }
 
   set channel [open $summary w]
-  puts $channel "setup    [string trim $setup_worst]"
-  puts $channel "setup    [string trim $setup_tns]"
-  puts $channel "hold     [string trim $hold_worst]"
-  puts $channel "hold     [string trim $hold_tns]"
-  puts $channel "cells    $cells"
-  puts $channel "flops    $registers"
-  puts $channel "area     [string trim $area]"
+  puts $channel "setup       [string trim $setup_worst]"
+  puts $channel "setup       [string trim $setup_tns]"
+  puts $channel "hold        [string trim $hold_worst]"
+  puts $channel "hold        [string trim $hold_tns]"
+  puts $channel "cells       $cells"
+  puts $channel "sequential  $registers"
+  puts $channel "area        [string trim $area]"
+  dict for {flavour count} $flavours {
+    puts $channel [format "vt %-8s %6d cells %5.1f %%" $flavour $count [expr {100.0 * $count / $cells}]]
+  }
   close $channel
 
   with_output_to_variable text {
@@ -56,8 +63,27 @@ proc report_stage {stage_dir} {
 
   run_hook report
 
-  puts [read [set channel [open $summary]]]
+  set channel [open $summary]
+  puts [read $channel]
   close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# Timing keeps its estimates until the extraction is read back as SPEF, once
+# for each corner of the session.
+proc read_extracted {stage_dir design} {
+  set spef [file join $stage_dir $design.spef]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1} {
+    foreach corner [string tolower $::env(TIMING_CORNERS)] {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -7,7 +7,7 @@
 # counts the inversions along each chain.
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 # Flops of the block that are scan flops.
 proc scan_flops {} {
@@ -124,4 +124,79 @@ proc stitch_chains {flops ports} {
   }
   remove_dangling
   return $report
+}
+
+# ----------------------------------------------------------------------------
+# Trace
+# ----------------------------------------------------------------------------
+# Repair may put buffers or pairs of inverters into a chain, so a trace
+# follows buffers and inverters up to six deep from each QN to the next SI,
+# or to the chain's scan_out port. Returns the kind and object reached and
+# the inversions on the way.
+proc chain_step {net want_port} {
+  set frontier [list [list $net 0 0]]
+  while {[llength $frontier]} {
+    set further {}
+    foreach entry $frontier {
+      lassign $entry net inverted depth
+      if {$want_port ne ""} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getName] eq $want_port} {
+            return [list port $bterm $inverted]
+          }
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop $inst $inverted]
+        }
+        if {$depth < 6 && ([string match BUF* $master] || [string match INV* $master])} {
+          set out [[$inst getFirstOutput] getNet]
+          lappend further [list $out [expr {$inverted ^ [string match INV* $master]}] [expr {$depth + 1}]]
+        }
+      }
+    }
+    set frontier $further
+  }
+  return {}
+}
+
+# Traces every chain from its scan_in port and stops the run on a chain that
+# does not reach its scan_out port, or on a flop that no chain holds.
+proc check_chains {ports report_file} {
+  set block  [ord::get_db_block]
+  set total  0
+  set lines  {}
+  foreach pair $ports {
+    lassign $pair in_port out_port
+    set net   [[$block findBTerm $in_port] getNet]
+    set count 0
+    set step  [chain_step $net ""]
+    while {[lindex $step 0] eq "flop"} {
+      lassign $step kind inst inverted
+      if {$inverted} {
+        error "scan chain $in_port: odd inversion before [$inst getName]"
+      }
+      incr count
+      set net  [[$inst findITerm QN] getNet]
+      set step [chain_step $net $out_port]
+    }
+    if {![llength $step]} {
+      error "scan chain $in_port: broken after $count flops"
+    }
+    lappend lines [format "%-12s %-12s %6d flops" $in_port $out_port $count]
+    incr total $count
+  }
+  set flops [llength [scan_flops]]
+  if {$total != $flops} {
+    error "scan chains hold $total of $flops scan flops"
+  }
+  set channel [open $report_file w]
+  puts $channel [join $lines \n]
+  close $channel
 }

@@ -24,8 +24,19 @@ proc run_hook {name} {
 # ----------------------------------------------------------------------------
 # Libraries and design
 # ----------------------------------------------------------------------------
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+# A stage that repairs hold loads the fast corner beside the slow one
+# (TIMING_CORNERS), since hold is judged at both.
+if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1} {
+  define_corners {*}[string tolower $::env(TIMING_CORNERS)]
+  foreach corner $::env(TIMING_CORNERS) {
+    foreach lib [concat $::env(LIB_FILES_$corner) $::env(MACRO_LIBS_$corner)] {
+      read_liberty -corner [string tolower $corner] $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $input] eq ".v"} {
@@ -39,7 +50,15 @@ if {[file extension $input] eq ".v"} {
   read_db $input
 }
 
+# Behind a clock tree, the port budgets count from the mean arrival at the
+# registers, which the constraints find only with clock_tree_built set.
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 

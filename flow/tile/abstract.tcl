@@ -9,11 +9,16 @@
 # no driving cell on the clock port is counted into the arcs.
 
 source flow/common/setup.tcl
+source flow/common/report.tcl
 
 set corner [string tolower $::env(CORNER)]
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
+if {$::env(ABSTRACT_PARASITICS) eq "extract"} {
+  read_extracted $stage_dir ${design}_$corner
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
 

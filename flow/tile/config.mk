@@ -8,15 +8,16 @@
 # ----------------------------------------------------------------------------
 # With CORE_WIDTH and CORE_HEIGHT empty, the core is sized from the
 # synthesized cell area times CELL_GROWTH over CORE_UTILIZATION, with
-# CORE_ASPECT as width over height.
+# CORE_ASPECT as width over height. The size below is that derivation for
+# 3,661 um2 of cells, held so that the top's clusters keep their footprint.
 tile.floorplan.settings := CORE_UTILIZATION CELL_GROWTH CORE_ASPECT CORE_WIDTH CORE_HEIGHT \
                            CORE_MARGIN PINS_EAST_LAYERS PINS_SOUTH_LAYERS TAP_DISTANCE
 
 tile.CORE_UTILIZATION  := 0.68
 tile.CELL_GROWTH       := 1.2
 tile.CORE_ASPECT       := 0.7
-tile.CORE_WIDTH        :=
-tile.CORE_HEIGHT       :=
+tile.CORE_WIDTH        := 67.284
+tile.CORE_HEIGHT       := 96.120
 tile.CORE_MARGIN       := 1.08
 tile.PINS_EAST_LAYERS  := M4 M6
 tile.PINS_SOUTH_LAYERS := M5 M3
@@ -44,6 +45,42 @@ tile.SCAN_CHAINS        := 4
 tile.SETUP_SLACK_MARGIN := 0
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+tile.cts.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
+                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SCAN_CHAINS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+                     HOLD_DONT_USE TIMING_CORNERS
+
+tile.CTS_WIRE_LAYER       := M5
+tile.CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
+tile.CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+tile.CTS_CLUSTER_SIZE     := 20
+tile.CTS_CLUSTER_DIAMETER := 20
+tile.HOLD_SLACK_MARGIN    := 5
+tile.HOLD_DONT_USE        := *_ASAP7_75t_SL
+tile.CLOCK_TREE_BUILT     := 1
+tile.TIMING_CORNERS       := SS FF
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+tile.route.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
+                       CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DONT_USE SCAN_CHAINS \
+                       CLOCK_TREE_BUILT TIMING_CORNERS
+
+tile.MIN_CLOCK_ROUTING_LAYER := M4
+tile.ROUTING_ADJUSTMENT      := 0.25
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+tile.final.settings := CLOCK_TREE_BUILT TIMING_CORNERS
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-tile.abstract.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+# Views come from the routed tile with extracted wires; from an earlier
+# stage, ABSTRACT_PARASITICS is placement.
+tile.abstract.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TREE_BUILT ABSTRACT_PARASITICS
+
+tile.ABSTRACT_PARASITICS := extract

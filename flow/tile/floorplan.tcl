@@ -41,10 +41,10 @@ if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
   set core_width  [expr {sqrt($target_area * $aspect)}]
   set core_height [expr {$target_area / $core_width}]
 }
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set core_width  [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set core_height [expr {ceil($core_height / (2 * $row_height) - 1e-6) * 2 * $row_height}]
 
-set margin [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set margin [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

@@ -22,7 +22,7 @@ set core_y0    [expr {double([$core yMin]) / $dbu}]
 set core_y1    [expr {double([$core yMax]) / $dbu}]
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 # Port names of a bus, lowest bit first, or the scalar port itself.
 proc bus_bits {base} {

@@ -23,13 +23,7 @@ set ports {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
   lappend ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
-set chains [stitch_chains [scan_flops] $ports]
-
-set channel [open $stage_dir/scan_chains.rpt w]
-foreach chain $chains {
-  puts $channel [format "%-12s %-12s %6d flops" {*}$chain]
-}
-close $channel
+stitch_chains [scan_flops] $ports
 
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -54,6 +48,8 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 improve_placement
 check_placement -verbose
+
+check_chains $ports $stage_dir/scan_chains.rpt
 
 estimate_parasitics -placement
 report_stage $stage_dir
