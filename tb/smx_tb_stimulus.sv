@@ -1,0 +1,328 @@
+// ============================================================================
+// smx_tb_stimulus.sv
+// Score blocks, masks and edge values for the testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+package smx_tb_stimulus;
+
+  import smx_pkg::*;
+  import smx_tb_arith::*;
+  import smx_tb_model::*;
+
+  class smx_tb_source;
+
+    // Own generator, so that every simulator and every start state draws the
+    // same stimulus.
+    longint unsigned state;
+    real             row_level  [ROWS];
+    real             row_spread [ROWS];
+    score_block_t    block;
+
+    function new(string name, int seed);
+      state = 64'h9E37_79B9_7F4A_7C15;
+      for (int k = 0; k < name.len(); k++)
+        state = state * 31 + name[k];
+      state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+      if (state == 0)
+        state = 1;
+      init_rows();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random numbers
+    // ------------------------------------------------------------------------
+    function longint unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function real uniform();
+      return real'(next() >> 11) / 9007199254740992.0;
+    endfunction
+
+    function int pick(int count);
+      return int'(next() % longint'(count));
+    endfunction
+
+    function bit [2047:0] noise_beat();
+      bit [2047:0] beat;
+      for (int k = 0; k < 32; k++)
+        beat[64 * k +: 64] = next();
+      return beat;
+    endfunction
+
+    function bit [31:0] nan_pattern();
+      bit [31:0] value;
+      value        = 32'(next());
+      value[30:23] = 8'hFF;
+      if (value[22:0] == 0)
+        value[0] = 1'b1;
+      return value;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Masks
+    // ------------------------------------------------------------------------
+    static function bit [63:0] slice_rows(int tile);
+      bit [63:0] rows;
+      rows = '0;
+      for (int i = 0; i < TILE_ROWS; i++)
+        rows[8 * tile + i] = 1'b1;
+      return rows;
+    endfunction
+
+    function bit [63:0] random_rows();
+      bit [63:0] rows;
+      rows = next();
+      if (rows == 0)
+        rows[pick(64)] = 1'b1;
+      return rows;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random blocks
+    // ------------------------------------------------------------------------
+    function void init_rows();
+      real spreads [5] = '{0.25, 1.0, 3.0, 8.0, 24.0};
+      for (int r = 0; r < ROWS; r++) begin
+        row_level[r]  = 16.0 * uniform() - 8.0;
+        row_spread[r] = spreads[pick(5)];
+      end
+    endfunction
+
+    function void drift_rows(real low, real high);
+      for (int r = 0; r < ROWS; r++)
+        row_level[r] += low + (high - low) * uniform();
+    endfunction
+
+    // Scores around each row's level, a share of them masked, and one row
+    // of equal scores so that its numerators are all 1.0.
+    function void random_block(real masked_share);
+      int flat;
+      for (int r = 0; r < ROWS; r++)
+        for (int k = 0; k < 64; k++)
+          if (uniform() < masked_share)
+            block[r][k] = FP32_NEG_INF;
+          else
+            block[r][k] = fp32_from_real(row_level[r] + row_spread[r] * (2.0 * uniform() - 1.0));
+      flat = pick(ROWS);
+      for (int k = 0; k < 64; k++)
+        block[flat][k] = fp32_from_real(row_level[flat]);
+    endfunction
+
+    // Masked scores, some of them as NaN, with whole rows masked where asked
+    // and a fully masked block when all_masked is set.
+    function void masked_block(int masked_rows [$], bit all_masked);
+      random_block(0.3);
+      for (int r = 0; r < ROWS; r++)
+        for (int k = 0; k < 64; k++)
+          if (all_masked)
+            block[r][k] = FP32_NEG_INF;
+          else if (block[r][k] == FP32_NEG_INF && uniform() < 0.25)
+            block[r][k] = nan_pattern();
+      foreach (masked_rows[j])
+        for (int k = 0; k < 64; k++)
+          block[masked_rows[j]][k] = (k % 5 == 0) ? nan_pattern() : FP32_NEG_INF;
+    endfunction
+
+    // Rows 0 to 3 hold one value for the whole block, so that their block
+    // sum is exactly 64.
+    function void level_block(real level);
+      random_block(0.02);
+      for (int r = 0; r < 4; r++)
+        for (int k = 0; k < 64; k++)
+          block[r][k] = fp32_from_real(level);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Edge values
+    // ------------------------------------------------------------------------
+    // A score x <= 0 whose lane argument against m' = +0 scales to the
+    // fixed-point value wanted (y * 2^16 after rounding).
+    static function bit [31:0] x_for_argument(int wanted);
+      bit [31:0] x;
+      int        got;
+      if (wanted == 0)
+        return 32'h0000_0000;
+      x = fp32_from_real(wanted / 65536.0 / 1.4426950408889634);
+      for (int k = 0; k < 4000; k++) begin
+        got = exp2_argument(lane_argument(x, 32'h0000_0000));
+        if (got == wanted)
+          return x;
+        x = (got < wanted) ? x - 1 : x + 1;
+      end
+      return x;
+    endfunction
+
+    // Arguments whose numerator lies exactly halfway between two E4M3 values,
+    // and the argument just above each.
+    static function void tie_arguments(int n, int modulus, int count, ref int list [$]);
+      exp2_value_t value;
+      int          found;
+      found = 0;
+      for (int f = 0; f < 65536 && found < count; f++) begin
+        value = exp2_fixed(n * 65536 + f);
+        if (value.f % modulus == modulus / 2) begin
+          list.push_back(n * 65536 + f);
+          list.push_back(n * 65536 + f + 1);
+          found++;
+        end
+      end
+    endfunction
+
+    static function void lane_arguments(ref int list [$]);
+      int ends     [6] = '{0, 1, 511, 512, 65024, 65535};
+      int exponent [3] = '{-1, -3, -7};
+      foreach (exponent[a])
+        foreach (ends[b])
+          list.push_back(exponent[a] * 65536 + ends[b]);
+      tie_arguments(-1, 8192, 2, list);
+      tie_arguments(-4, 8192, 2, list);
+      tie_arguments(-6, 8192, 2, list);
+      tie_arguments(-7, 16384, 2, list);
+      tie_arguments(-8, 32768, 2, list);
+      list.push_back(-10 * 65536);
+      list.push_back(-10 * 65536 + 1);
+      list.push_back(-11 * 65536);
+      list.push_back(0);
+      list.push_back(-1);
+    endfunction
+
+    static function void rescale_arguments(ref int list [$]);
+      list = '{-126 * 65536, -126 * 65536 - 1, -126 * 65536 + 1, -127 * 65536, -256 * 65536 + 1,
+               -256 * 65536, -1, -511, -512, -65535, -65536, -7 * 65536 - 1};
+    endfunction
+
+    // Rows 58 to 63: infinities, NaN and extremes, subnormals and signed
+    // zeros, all NaN, equal scores, a maximum of -FP32_MAX, one finite score.
+    function void special_rows();
+      bit [31:0] huge [10] = '{32'h7F80_0000, 32'h7F7F_FFFF, 32'h7F7F_FFFE, 32'h7F00_0000, 32'h3F80_0000,
+                               32'h0000_0000, 32'hFF7F_FFFF, 32'hFF80_0000, 32'h7FC0_0000, 32'hFFC0_0001};
+      bit [31:0] tiny [8]  = '{32'h0000_0001, 32'h007F_FFFF, 32'h8000_0001, 32'h807F_FFFF,
+                               32'h8000_0000, 32'h0080_0000, 32'h8080_0000, 32'h0000_0000};
+      for (int k = 0; k < 64; k++) begin
+        block[58][k] = huge[k % 10];
+        block[59][k] = tiny[k % 8];
+        block[60][k] = nan_pattern();
+        block[61][k] = 32'h3FC0_0000;
+        block[62][k] = (k % 3 == 0) ? 32'hFF7F_FFFF : FP32_NEG_INF;
+        block[63][k] = (k == 40) ? 32'h0000_0000 : FP32_NEG_INF;
+      end
+    endfunction
+
+    // Every row peaks at +0 and its other scores hit exp2 table ends, E4M3
+    // ties and the E4M3 subnormal edge.
+    function void lane_edge_block();
+      int wanted [$];
+      lane_arguments(wanted);
+      for (int r = 0; r < ROWS; r++)
+        for (int k = 0; k < 64; k++)
+          block[r][k] = (k == 0) ? 32'h0000_0000 : x_for_argument(wanted[(7 * r + k) % wanted.size()]);
+      special_rows();
+    endfunction
+
+    // Follows lane_edge_block: the new row maxima rise from +0 by amounts
+    // that put the rescale argument on table ends and on the FP32 flush edge.
+    function void rescale_edge_block();
+      int        wanted [$];
+      bit [31:0] x;
+      rescale_arguments(wanted);
+      for (int r = 0; r < ROWS; r++) begin
+        x           = x_for_argument(wanted[r % wanted.size()]);
+        block[r][0] = {1'b0, x[30:0]};
+        for (int k = 1; k < 64; k++)
+          block[r][k] = (uniform() < 0.1) ? FP32_NEG_INF : fp32_sub(block[r][0], fp32_from_real(20.0 * uniform()));
+      end
+    endfunction
+
+    // Rows 0 to 7 fully masked and rows 8 to 15 half masked at a sequence
+    // start, with the special rows.
+    function void start_masked_block();
+      random_block(0.2);
+      for (int r = 0; r < 16; r++)
+        for (int k = 0; k < 64; k++)
+          if (r < 8 || k % 2 == 0)
+            block[r][k] = FP32_NEG_INF;
+      special_rows();
+    endfunction
+
+    function void nan_rows_block();
+      random_block(0.2);
+      for (int r = 16; r < 24; r++)
+        for (int k = 0; k < 64; k++)
+          block[r][k] = nan_pattern();
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Items for the stream driver
+  // --------------------------------------------------------------------------
+  // A beat stays on the port until s_ready takes it. Idle cycles carry noise
+  // with s_valid low. A forced beat is held for one cycle whatever s_ready
+  // says and is not counted, for use while the core is in reset. The reset
+  // items act at once and take no cycle.
+  typedef enum bit [2:0] {
+    ITEM_BEAT,
+    ITEM_IDLE,
+    ITEM_FORCE,
+    ITEM_RESET_LOW,
+    ITEM_RESET_HIGH
+  } item_kind_t;
+
+  typedef struct packed {
+    item_kind_t  kind;
+    bit [2047:0] data;
+  } drive_item_t;
+
+  class smx_tb_stream;
+
+    drive_item_t items [$];
+
+    function void add(item_kind_t kind, bit [2047:0] data);
+      drive_item_t item;
+      item.kind = kind;
+      item.data = data;
+      items.push_back(item);
+    endfunction
+
+    function void add_idle(int cycles);
+      repeat (cycles)
+        add(ITEM_IDLE, '0);
+    endfunction
+
+    // The source's current block, with a chance of an idle cycle before
+    // every beat and an optional long pause before one beat.
+    function void add_block(smx_tb_source source, real gap_share = 0.0, int pause_beat = -1, int pause = 0);
+      beat_block_t beats;
+      beats = smx_tb_format::pack_beats(source.block);
+      for (int b = 0; b < BEATS; b++) begin
+        if (b == pause_beat)
+          add_idle(pause);
+        while (gap_share > 0.0 && source.uniform() < gap_share)
+          add(ITEM_IDLE, '0);
+        add(ITEM_BEAT, beats[b]);
+      end
+    endfunction
+
+    // Part of the source's block, then a core reset with s_valid held high.
+    // The caller's next beat goes out in the first cycle after the reset.
+    function void add_core_reset(smx_tb_source source, int beats_before);
+      beat_block_t beats;
+      beats = smx_tb_format::pack_beats(source.block);
+      for (int b = 0; b < beats_before; b++)
+        add(ITEM_BEAT, beats[b]);
+      add(ITEM_RESET_LOW, '0);
+      add(ITEM_FORCE, beats[beats_before]);
+      repeat (11)
+        add(ITEM_FORCE, source.noise_beat());
+      add(ITEM_RESET_HIGH, '0);
+    endfunction
+
+  endclass
+
+endpackage
