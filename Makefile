@@ -34,7 +34,8 @@ tile.abstract   := route
 # Top
 # ----------------------------------------------------------------------------
 # $(1) in macro_libs is the corner (SS, FF, TT). The tile has no typical view,
-# so TT stands in with the slow one.
+# so TT stands in with the slow one. The kit ships no layout for the score
+# RAM, so it stays an empty cell in the GDS (gds_empty).
 top.design     := smx_top
 top.rtl        := rtl/smx_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/arith/*.sv rtl/tile/*.sv rtl/top/*.sv))
 top.sdc        := constraints/smx_top.sdc
@@ -42,8 +43,10 @@ top.blackboxes := smx_tile
 top.macro_lefs := $(RAM_LEF) $(BUILD)/smx_tile/abstract/smx_tile.lef
 top.macro_gds  := $(BUILD)/smx_tile/final/smx_tile.gds
 top.macro_libs  = $(RAM_LIB) $(BUILD)/smx_tile/abstract/smx_tile_$(if $(filter FF,$(1)),ff,ss).lib
+top.gds_empty  := fakeram7_64x256
 top.stages     := floorplan pdn place cts route final
 top.abstract   :=
+top.modes      := func shift
 
 # Stage settings of each level: <level>.<stage>.settings names the variables
 # <level>.<NAME> that a stage reads as NAME.
@@ -185,7 +188,8 @@ $(BUILD)/$($(1).design)/final/$($(1).design).gds: $(BUILD)/$($(1).design)/final/
 	python3 flow/common/gds_merge.py --def $(BUILD)/$($(1).design)/final/$($(1).design).def \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $($(1).macro_lefs)) \
-	  $(addprefix --gds ,$(CELL_GDS) $($(1).macro_gds))
+	  $(addprefix --gds ,$(CELL_GDS) $($(1).macro_gds)) \
+	  $(addprefix --allow-empty ,$($(1).gds_empty))
 
 gds-$(1): $(BUILD)/$($(1).design)/final/$($(1).design).gds
 .PHONY: gds-$(1)
@@ -214,6 +218,20 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call stage_chain,$(level),$($(level).stages),)))
 $(foreach level,$(LEVELS),$(if $($(level).abstract),$(eval $(call abstract_rules,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Top timing by mode
+# ----------------------------------------------------------------------------
+# Each mode is timed in a session of its own on the final SPEF, at SS and FF.
+$(BUILD)/smx_top/timing_%/summary.rpt: $(BUILD)/smx_top/final/smx_top.odb constraints/smx_top.%.sdc \
+                                       constraints/smx_top.sdc flow/top/timing.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call timed_run,timing-top-$*,$(@D),env $(call layout_env,top,SS) $(call stage_env,top,final) \
+	  SDC_FILE=constraints/smx_top.$*.sdc SPEF_FILE=$(BUILD)/smx_top/final/smx_top.spef \
+	  INPUT=$< STAGE_DIR=$(@D) $(call layout_run,flow/top/timing.tcl,$(@D)))
+
+timing-top: $(foreach mode,$(top.modes),$(BUILD)/smx_top/timing_$(mode)/summary.rpt)
+.PHONY: timing-top
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -261,3 +279,53 @@ test-check-floorplan:
 	$(call floorplan_case,tile,flow/tile/config.mk,)
 
 .PHONY: check-floorplan-top check-floorplan-tile test-check-floorplan
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# make ci is the test command of the README. It runs the model's tests, the
+# project's own checks against their bad inputs, the sign-off function checks,
+# the flow of both levels as far as each goes, the early sign-off run on each
+# placed level, the gates on every stage report and the equivalence proof.
+CI_DIR       := $(BUILD)/ci
+SIGNOFF_JOBS := 8
+TILE_CI_STAGES := place cts route final
+TOP_CI_STAGES  := place
+
+test-model:
+	python3 -m unittest discover -s model/tests
+	python3 scripts/gen_exp2_table.py --check
+
+# Each own check must reject its bad input with exit 1.
+define expect_exit_1
+	@status=0; $(1) || status=$$?; \
+	test $$status -eq 1 || { echo "expected exit 1 from: $(1) (got $$status)"; exit 1; }; \
+	echo "rejected as expected: $(1)"
+endef
+
+test-own-checks: test-check-floorplan
+	$(call expect_exit_1,python3 scripts/flow_gate.py tests/cases/flow_gate/bad_stage --design smx_tile --pending tests/cases/flow_gate/empty_pending --routed)
+	$(call expect_exit_1,python3 scripts/gating_share.py tests/cases/gating_share/low_share.v)
+	$(call expect_exit_1,python3 scripts/vt_mix.py tests/cases/vt_mix/high_slvt.v)
+	$(call expect_exit_1,python3 scripts/xcheck_reset.py --replace rtl/top/smx_ring_node.sv=tests/cases/xcheck_reset/smx_ring_node.sv --work $(CI_DIR)/xcheck_bad)
+	python3 scripts/xcheck_reset.py --work $(CI_DIR)/xcheck
+
+function:
+	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+flow-gates: $(foreach stage,$(TILE_CI_STAGES),$(stage)-tile) $(foreach stage,$(TOP_CI_STAGES),$(stage)-top)
+	$(foreach stage,$(TILE_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_tile/$(stage) --design smx_tile $(if $(filter route final,$(stage)),--routed) &&) true
+	$(foreach stage,$(TOP_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_top/$(stage) --design smx_top $(if $(filter route final,$(stage)),--routed) &&) true
+	python3 scripts/gating_share.py $(BUILD)/smx_tile/synth/smx_tile.v
+	python3 scripts/vt_mix.py $(BUILD)/smx_tile/final/smx_tile.def
+	python3 scripts/gating_share.py $(BUILD)/smx_top/synth/smx_top.v --blackbox smx_tile
+	python3 scripts/vt_mix.py $(BUILD)/smx_top/$(lastword $(TOP_CI_STAGES))/smx_top.def
+
+early: place-tile place-top
+	signoff run signoff/smx_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/smx_tile/place/smx_tile.def --out $(CI_DIR)/early-tile
+	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/smx_top/place/smx_top.def --out $(CI_DIR)/early-top
+
+ci: test-model test-own-checks function flow-gates check-floorplan-tile check-floorplan-top early equiv-final-tile
+	@echo "ci: PASS"
+
+.PHONY: test-model test-own-checks function flow-gates early ci

@@ -60,8 +60,9 @@ Sizing parameter
 ----------------
 
 ``smx_pkg::LANES`` is the number of exponent lanes per tile, a package
-constant with no instance override. It is 8 as planned, and any value from 4
-to 8 is accepted. At LANES = 4 a word spends two cycles in the lanes, the tile
+constant with no instance override. It is 8 as planned. The accepted range is
+4 to 8, and the RTL supports the two values in it that divide the eight scores
+of a word, 4 and 8. At LANES = 4 a word spends two cycles in the lanes, the tile
 loses about a third of its cells and the throughput halves to one block per
 128 cycles. The derived constants are given in the next table.
 
@@ -383,8 +384,7 @@ first write of each block and stored with that buffer half. This tag travels
 with the block through the read, the lanes, the relayout and both passes of
 the row statistics, and every gate enable is taken from it. A commit therefore
 never changes a block that has started. A tile whose eight rows are all
-invalid in a block is gated for that block, and its rows are taken as M = -inf
-and S = 0.
+invalid in a block is gated for that block and sends nothing for it.
 
 Row statistics
 --------------
@@ -394,7 +394,8 @@ running sum l[r] and two empty flags, ``empty_m[r]`` and ``empty_l[r]``. The
 empty flags are clocked outside the row's clock gate. After a core reset every
 row is empty. The maximum pass and the sum pass each visit all 64 rows of
 every block once, valid or not, in statistics order, and update a row as shown
-below.
+below. The maximum pass sends m' and a back to the tile only for rows that are
+valid in the block, so that an idle tile is never woken.
 
 =============================== ===================================== ======================================
 Row in the block                Maximum pass                          Sum pass

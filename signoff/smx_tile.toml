@@ -23,6 +23,34 @@ name = "shift"
 sdc  = ["constraints/smx_tile.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Every tile port is registered on both sides. The read word comes from a score
+# buffer whose clock runs about 60 ps early, with 218 ps from clock to output
+# and a half select, so it keeps the least time.
+[[timing.port]]
+name      = ["rd_data*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
 # Scan inserted by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
