@@ -783,9 +783,11 @@ module smx_tb;
       @(negedge ring_clk);
     ring_rx.delete();
     ring_send(flit(1, 0, 0, 16'h0000));
+    ring_send(flit(1, 0, 2, 16'h0000));
     ring_send(flit(1, 0, 3, 16'h0000));
+    ring_send(flit(1, 0, 4, 16'h0000));
     ring_send(flit(1, 0, 5, 16'h0000));
-    while (ring_rx.size() < 3)
+    while (ring_rx.size() < 5)
       @(negedge ring_clk);
     ring_rx.delete();
   endtask
@@ -1139,6 +1141,29 @@ module smx_tb;
       source.random_block(0.04);
       stream.add_block(source);
     end
+    wait_driver();
+
+    // third reset with a commit sent while the core is held, so that the
+    // transfer completes from the held copy after the release
+    rows    = source.slice_mix_rows();
+    rows[1] = 1'b1;
+    for (int k = 0; k < 4; k++)
+      ring_write(k, rows[16 * k +: 16]);
+    ring_wait_empty();
+    @(negedge core_clk);
+    stream.add(ITEM_RESET_LOW, '0);
+    repeat (60)
+      stream.add(ITEM_FORCE, source.noise_beat());
+    stream.add(ITEM_RESET_HIGH, '0);
+    for (int n = 0; n < 3; n++) begin
+      source.drift_rows(-1.5, 2.5);
+      source.random_block(0.04);
+      stream.add_block(source);
+    end
+    while (core_low_edges < 4)
+      @(negedge core_clk);
+    ring_write(4, 16'h0001);
+    wait_config();
   endtask
 
   task automatic test_ring_reset();
@@ -1150,11 +1175,11 @@ module smx_tb;
     end
     wait_block(2, 10);
     ring_reset_pulse();
-    commit_rows(source.random_rows(), 1'b0);
+    commit_rows(source.slice_mix_rows(), 1'b0);
     wait_config();
     wait_block(7, 30);
     ring_reset_pulse();
-    commit_rows(source.random_rows(), 1'b1);
+    commit_rows(source.slice_mix_rows(), 1'b1);
     wait_config();
 
     // a reset that cuts a transfer, which may or may not complete
@@ -1169,6 +1194,7 @@ module smx_tb;
 
   task automatic test_commits();
     int        offsets [8] = '{0, 9, 18, 27, 36, 45, 54, 63};
+    bit [63:0] rows;
     bit [15:0] data;
     setup('1);
     for (int n = 0; n < 22; n++) begin
@@ -1179,8 +1205,9 @@ module smx_tb;
 
     // one commit at each of eight positions in a block
     foreach (offsets[k]) begin
+      rows = source.slice_mix_rows();
       wait_block(2 * k + 1, offsets[k]);
-      ring_write(k % 4, 16'(source.next()));
+      ring_write(k % 4, rows[16 * (k % 4) +: 16]);
       ring_write(4, {14'd0, k % 3 == 0, 1'b1});
       wait_config();
     end
@@ -1280,6 +1307,11 @@ module smx_tb;
     stream.add_block(source);
     source.drift_rows(0.0, 1.0);
     source.nan_rows_block();
+    stream.add_block(source);
+    wait_driver();
+    commit_rows('1, 1'b1);
+    wait_config();
+    source.offset_edge_block();
     stream.add_block(source);
     drain();
 

@@ -75,6 +75,20 @@ package smx_tb_stimulus;
       return rows;
     endfunction
 
+    // Each tile slice all valid, all invalid or random, in equal shares.
+    function bit [63:0] slice_mix_rows();
+      bit [63:0] rows;
+      for (int t = 0; t < TILES; t++)
+        case (pick(3))
+          0:       rows[8 * t +: 8] = 8'h00;
+          1:       rows[8 * t +: 8] = 8'hFF;
+          default: rows[8 * t +: 8] = 8'(next());
+        endcase
+      if (rows == 0)
+        rows[pick(64)] = 1'b1;
+      return rows;
+    endfunction
+
     function bit [63:0] random_rows();
       bit [63:0] rows;
       rows = next();
@@ -141,19 +155,41 @@ package smx_tb_stimulus;
     // ------------------------------------------------------------------------
     // Edge values
     // ------------------------------------------------------------------------
-    // A score x <= 0 whose lane argument against m' = +0 scales to the
-    // fixed-point value wanted (y * 2^16 after rounding).
-    static function bit [31:0] x_for_argument(int wanted);
+    static function bit [31:0] fp32_next_up(bit [31:0] x);
+      if (x[30:0] == 0)
+        return 32'h0080_0000;
+      if (x == 32'h8080_0000)
+        return 32'h0000_0000;
+      return x[31] ? x - 1 : x + 1;
+    endfunction
+
+    static function bit [31:0] fp32_next_down(bit [31:0] x);
+      if (x[30:0] == 0)
+        return 32'h8080_0000;
+      if (x == 32'h0080_0000)
+        return 32'h0000_0000;
+      return x[31] ? x + 1 : x - 1;
+    endfunction
+
+    // A score x <= m' whose lane argument against m' scales to the
+    // fixed-point value wanted (y * 2^16 after rounding), or the nearest that
+    // the FP32 grid around m' allows.
+    static function bit [31:0] x_for_argument(int wanted, bit [31:0] m_new = 32'h0000_0000);
       bit [31:0] x;
       int        got;
-      if (wanted == 0)
-        return 32'h0000_0000;
-      x = fp32_from_real(wanted / 65536.0 / 1.4426950408889634);
+      x = fp32_from_real(fp32_to_real(m_new) + wanted / 65536.0 / 1.4426950408889634);
+      if (fp32_key(x) > fp32_key(m_new))
+        x = m_new;
       for (int k = 0; k < 4000; k++) begin
-        got = exp2_argument(lane_argument(x, 32'h0000_0000));
+        got = exp2_argument(lane_argument(x, m_new));
         if (got == wanted)
           return x;
-        x = (got < wanted) ? x - 1 : x + 1;
+        if (got < wanted && x != m_new)
+          x = fp32_next_up(x);
+        else if (got > wanted)
+          x = fp32_next_down(x);
+        else
+          return x;
       end
       return x;
     endfunction
@@ -237,6 +273,29 @@ package smx_tb_stimulus;
         for (int k = 1; k < 64; k++)
           block[r][k] = (uniform() < 0.1) ? FP32_NEG_INF : fp32_sub(block[r][0], fp32_from_real(20.0 * uniform()));
       end
+    endfunction
+
+    // For a sequence start: the same arguments against row maxima away from
+    // zero, so that the subtraction aligns its operands, and in every tile a
+    // row of the smallest normals under a maximum of 4.5 (an alignment shift
+    // of 128 or more).
+    function void offset_edge_block();
+      bit [31:0] maxima [8] = '{32'h3FC0_0000, 32'hC050_0000, 32'h42C8_0000, 32'h3C00_0000,
+                                32'h40E0_0000, 32'hBF00_0000, 32'h3A83_126F, 32'h477F_E000};
+      bit [31:0] tiny   [8] = '{32'h0080_0000, 32'h00FF_FFFF, 32'h0100_0000, 32'h8080_0000,
+                                32'h80C0_0000, 32'h0080_0001, 32'h4000_0000, 32'hC000_0000};
+      int        wanted [$];
+      bit [31:0] found  [8][$];
+      lane_arguments(wanted);
+      foreach (maxima[m])
+        foreach (wanted[w])
+          found[m].push_back(x_for_argument(wanted[w], maxima[m]));
+      for (int r = 0; r < ROWS; r++)
+        for (int k = 0; k < 64; k++)
+          if (r % 8 == 1)
+            block[r][k] = (k == 0) ? 32'h4090_0000 : tiny[(k + r / 8) % 8];
+          else
+            block[r][k] = (k == 0) ? maxima[(r + r / 8) % 8] : found[(r + r / 8) % 8][(5 * r + k) % wanted.size()];
     endfunction
 
     // Rows 0 to 7 fully masked and rows 8 to 15 half masked at a sequence
