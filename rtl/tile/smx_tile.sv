@@ -361,6 +361,25 @@ module smx_tile
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks start once the reset has been low at RESET_RUN edges in a row.
+  // From a random start state each reset stage behind the pin can hold
+  // either level, so a shorter run of lows need not be a reset. Only the
+  // assertions read these registers.
+  localparam int RESET_RUN = 4;
+
+  logic [1:0] reset_run  = 2'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      reset_run <= 2'd0;
+    end else if (reset_run != 2'(RESET_RUN - 1)) begin
+      reset_run <= reset_run + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Row i's m' must reach the store or its bypass by the row's first read of
   // a block and stay until its last read. A store write in cycle k is seen by
   // lookups from cycle k, through the bypass.
@@ -391,10 +410,10 @@ module smx_tile
       end
     end
 
-    a_max_fresh : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_max_fresh : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
       row_first[row] |-> (row_fresh[row] || store_write[row]));
 
-    a_max_held : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+    a_max_held : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
       store_write[row] |-> !row_in_use[row]);
   end
 
@@ -411,7 +430,7 @@ module smx_tile
     end
   end
 
-  a_p_latency : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  a_p_latency : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     p_valid == p_expected[TILE_P_LATENCY-2]);
 
 endmodule

@@ -12,6 +12,8 @@ module smx_buffer_ctrl
 
   // Feeder
   input  logic                         head_valid,
+  input  logic [ROWS-1:0]              head_rows,
+  input  logic                         head_start,
   output logic                         pop,
   output logic [5:0]                   pop_beat,
   output logic                         pop_half,
@@ -23,11 +25,6 @@ module smx_buffer_ctrl
   input  logic [TILES-1:0]             wr_load,
   input  logic [TILES-1:0][5:0]        wr_beat,
   input  logic [TILES-1:0]             wr_half,
-
-  // Configuration
-  input  logic [ROWS-1:0]              cfg_rows,
-  input  logic                         cfg_start,
-  output logic                         cfg_take,
 
   // Score buffers, two halves per tile
   output logic [TILES-1:0][1:0]        ram_ce,
@@ -65,6 +62,28 @@ module smx_buffer_ctrl
       slices_of[t] = |rows[8*t +: 8];
     end
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Assertion enable
+  // ---------------------------------------------------------------------------
+  // Checks start once the reset has been low at RESET_RUN edges in a row.
+  // From a random start state each reset stage behind the pin can hold
+  // either level, so a shorter run of lows need not be a reset. Only the
+  // assertions read these registers.
+  localparam int RESET_RUN = 4;
+
+  logic [1:0] reset_run  = 2'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_run <= 2'd0;
+    end else if (reset_run != 2'(RESET_RUN - 1)) begin
+      reset_run <= reset_run + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Block admission and beat count
@@ -108,18 +127,19 @@ module smx_buffer_ctrl
   // Block tags
   // ---------------------------------------------------------------------------
 
-  // The tag is taken when a block's first beat leaves the input buffer and
-  // is kept for each half until that half's next block starts.
+  // The feeder samples the tag when the first beat is accepted at the pins.
+  // Each half keeps it from that beat's pop until its next block starts.
   logic [ROWS-1:0] tag_rows  [2];
   logic            tag_start [2];
+  logic            tag_load;
 
-  assign cfg_take = pop && (pop_beat == 6'd0);
+  assign tag_load = pop && (pop_beat == 6'd0);
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      if (cfg_take && (pop_half == 1'(h))) begin
-        tag_rows[h]  <= cfg_rows;
-        tag_start[h] <= cfg_start;
+      if (tag_load && (pop_half == 1'(h))) begin
+        tag_rows[h]  <= head_rows;
+        tag_start[h] <= head_start;
       end
     end
   end
@@ -127,7 +147,7 @@ module smx_buffer_ctrl
   // The rows travel with each beat through the feeder, so that the tile's
   // wr_rows pin is driven by a register beside the tile and not by a half
   // select at the hub.
-  assign pop_rows   = (pop_beat == 6'd0) ? cfg_rows : tag_rows[pop_half];
+  assign pop_rows   = (pop_beat == 6'd0) ? head_rows : tag_rows[pop_half];
   assign pop_slices = slices_of(pop_rows);
 
   // ---------------------------------------------------------------------------
@@ -220,7 +240,7 @@ module smx_buffer_ctrl
       assign ram_we[t][h]   = write_here;
       assign ram_addr[t][h] = write_here ? wr_beat[t] : addr_q;
 
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_here && read_here));
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(write_here && read_here));
     end
 
     // Tile read port, aligned with the RAM data
@@ -244,7 +264,7 @@ module smx_buffer_ctrl
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_start |-> !read_active || (read_cycle == 8'(READ_CYCLES - 1)));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_start |-> !read_active || (read_cycle == 8'(READ_CYCLES - 1)));
 
   // ---------------------------------------------------------------------------
   // Block maximum strobe

@@ -10,12 +10,17 @@ module smx_feeder
   input  logic                    rst_n,
   input  logic                    ready_rst_n,
   input  logic                    cfg_valid,
+  input  logic [ROWS-1:0]         cfg_rows,
+  input  logic                    cfg_start,
+  output logic                    cfg_take,
 
   input  logic                    s_valid,
   input  logic [2047:0]           s_data,
   output logic                    s_ready,
 
   output logic                    head_valid,
+  output logic [ROWS-1:0]         head_rows,
+  output logic                    head_start,
   input  logic                    pop,
   input  logic [5:0]              pop_beat,
   input  logic                    pop_half,
@@ -93,6 +98,37 @@ module smx_feeder
   always_ff @(posedge clk) begin
     s_ready <= ready_rst_n && cfg_valid && !skid_valid_next;
   end
+
+  // ---------------------------------------------------------------------------
+  // Block tag at the pins
+  // ---------------------------------------------------------------------------
+
+  // The tag is sampled at the edge that accepts a block's first beat and
+  // stays with that beat until it leaves the buffer. One register is enough
+  // because the two entries never hold the first beats of two blocks.
+  logic [5:0]      accept_beat;
+  logic [ROWS-1:0] tag_rows;
+  logic            tag_start;
+
+  assign cfg_take = accept && (accept_beat == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_beat <= 6'd0;
+    end else if (accept) begin
+      accept_beat <= accept_beat + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_take) begin
+      tag_rows  <= cfg_rows;
+      tag_start <= cfg_start;
+    end
+  end
+
+  assign head_rows  = tag_rows;
+  assign head_start = tag_start;
 
   // ---------------------------------------------------------------------------
   // Lane unscrambling

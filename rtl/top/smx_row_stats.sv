@@ -612,12 +612,31 @@ module smx_row_stats
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks start once the reset has been low at RESET_RUN edges in a row.
+  // From a random start state each reset stage behind the pin can hold
+  // either level, so a shorter run of lows need not be a reset. Only the
+  // assertions read these registers.
+  localparam int RESET_RUN = 4;
+
+  logic [1:0] reset_run  = 2'd0;
+  logic       reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_run <= 2'd0;
+    end else if (reset_run != 2'(RESET_RUN - 1)) begin
+      reset_run <= reset_run + 2'd1;
+    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A new row index may only be collected in the last cycle of the walk
   // before it.
-  a_bm_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_bm_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     max_gather |-> !(max_walk && (max_tile != 3'd7)));
 
-  a_sm_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_sm_spacing : assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     sum_gather |-> !(sum_walk && (sum_tile != 3'd7)));
 
 endmodule

@@ -98,6 +98,8 @@ module smx_top
   // Feeder and buffer control
   // ---------------------------------------------------------------------------
   logic                         head_valid;
+  logic [ROWS-1:0]              head_rows;
+  logic                         head_start;
   logic                         pop;
   logic [5:0]                   pop_beat;
   logic                         pop_half;
@@ -138,10 +140,15 @@ module smx_top
     .rst_n       (core_rst_q),
     .ready_rst_n (core_rst_sync_n),
     .cfg_valid   (cfg_valid),
+    .cfg_rows    (cfg_rows),
+    .cfg_start   (cfg_start),
+    .cfg_take    (cfg_take),
     .s_valid     (s_valid),
     .s_data      (s_data),
     .s_ready     (s_ready),
     .head_valid  (head_valid),
+    .head_rows   (head_rows),
+    .head_start  (head_start),
     .pop         (pop),
     .pop_beat    (pop_beat),
     .pop_half    (pop_half),
@@ -163,6 +170,8 @@ module smx_top
     .rst_n          (core_rst_q),
     .early_rst_n    (core_rst_sync_n),
     .head_valid     (head_valid),
+    .head_rows      (head_rows),
+    .head_start     (head_start),
     .pop            (pop),
     .pop_beat       (pop_beat),
     .pop_half       (pop_half),
@@ -174,9 +183,6 @@ module smx_top
     .wr_load        (wr_load),
     .wr_beat        (wr_beat),
     .wr_half        (wr_half),
-    .cfg_rows       (cfg_rows),
-    .cfg_start      (cfg_start),
-    .cfg_take       (cfg_take),
     .ram_ce         (ram_ce),
     .ram_we         (ram_we),
     .ram_addr       (ram_addr),
@@ -701,6 +707,28 @@ module smx_top
   );
 
   // ---------------------------------------------------------------------------
+  // Assertion enable
+  // ---------------------------------------------------------------------------
+  // Checks start once the reset has been low at RESET_RUN edges in a row.
+  // From a random start state each reset stage behind the pin can hold
+  // either level, so a shorter run of lows need not be a reset. Only the
+  // assertions read these registers.
+  localparam int RESET_RUN = 4;
+
+  logic [1:0] core_reset_run  = 2'd0;
+  logic       core_reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_q) begin
+      core_reset_run <= 2'd0;
+    end else if (core_reset_run != 2'(RESET_RUN - 1)) begin
+      core_reset_run <= core_reset_run + 2'd1;
+    end else begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Read latency
   // ---------------------------------------------------------------------------
   logic ram_read;
@@ -729,10 +757,10 @@ module smx_top
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
     ram_read_history[A_LATENCY] |-> a_valid);
 
-  assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
     a_valid == read_issue_history[A_LATENCY]);
 
   // ---------------------------------------------------------------------------
@@ -745,19 +773,19 @@ module smx_top
     assign bm_live = bm_take && (|bm_rows[8*t +: 8]);
     assign sm_live = sm_take && (|sm_rows[8*t +: 8]);
 
-    assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
       tile_bm_valid[t] == bm_live);
-    assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
       bm_live |-> (tile_bm_row[t] == bm_row));
-    assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
       tile_p_valid[t] == (p_take && p_slices[t]));
-    assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
       tile_sm_valid[t] == sm_live);
-    assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
       sm_live |-> (tile_sm_row[t] == sm_row));
 
     // Rows not valid in the block get no mx, so their start flag is stale
-    assert property (@(posedge core_clk) disable iff (core_rst_q !== 1'b1)
+    assert property (@(posedge core_clk) disable iff (!core_reset_seen || core_rst_q !== 1'b1)
       sm_live && sm_rows[8*t + 32'(sm_row)] |-> (tile_sm_start[t] == sm_start));
   end
 
