@@ -43,8 +43,8 @@ specification.
      - One core mask served a block over two block periods, so a commit during
        a read made gated tiles read stale m' or dropped a block's sums.
      - serious
-     - Mask and start are sampled at each block's first write and travel with
-       the block. Gate enables use this copy.
+     - Mask and start are sampled when each block's first beat is accepted
+       and travel with the block. Gate enables use this copy.
      - testbench run test=commits (first, middle and last beat)
    * - R4
      - The tile's entry gate closed at the same edge as its reset stage, so

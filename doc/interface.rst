@@ -223,9 +223,9 @@ cycle, the outcomes allowed are listed.
 Commit against the first beat of a block
 ----------------------------------------
 
-The block tag is sampled at the block's first write into its buffer, a fixed
-number of cycles after its first beat is accepted. A configuration copied into
-the core in the same cycle as that first write applies to the next block. The
+The block tag is sampled at the clock edge that accepts the block's first beat
+(``s_valid`` and ``s_ready`` both 1). A configuration copied into the core at
+that same edge applies to the next block. The
 testbench cannot see the cycle of the copy, so for a commit whose STATUS bit
 has not yet been read as 0 the outcomes below are allowed.
 

@@ -353,9 +353,12 @@ total (``A_LATENCY``, limit 16)                         13        14
 ======================================================= ========= =========
 
 The latency is checked inside the tile by an RTL assertion on
-``TILE_P_LATENCY``. Because the feeder's own depth is fixed, the delay from
-the acceptance of a block's last beat to its first A beat is also one fixed
-number, the same for every block, and the testbench checks that.
+``TILE_P_LATENCY``. The feeder's depth is fixed at four edges from the pins
+to the RAM write (input buffer and three distribution slices), and a block's
+read begins one cycle after its last write. The first A beat of a block
+therefore appears 18 cycles after the edge that accepts the block's last beat
+(19 at LANES = 4), in every block, and the testbench holds every block to
+that number.
 
 Throughput and back-pressure
 ----------------------------
@@ -380,7 +383,9 @@ Block tags
 ----------
 
 The valid-row mask and the sequence-start flag in force are sampled at the
-first write of each block and stored with that buffer half. This tag travels
+edge that accepts the first beat of each block, carried with that beat
+through the input buffer and stored with the buffer half that the block is
+written to. This tag travels
 with the block through the read, the lanes, the relayout and both passes of
 the row statistics, and every gate enable is taken from it. A commit therefore
 never changes a block that has started. A tile whose eight rows are all
@@ -485,9 +490,9 @@ handshake in ``smx_config_cdc``. The steps are as follows.
 
 The held register has no reset and changes only while the request is 0. The
 core's need flag is 1 while its configuration is not valid and is
-synchronized into ring_clk. At the first write of a block the core samples its
-configuration and pending start into the block tag and clears the pending
-start. A copy made in the same cycle as that first write applies to the next
+synchronized into ring_clk. At the edge that accepts the first beat of a block
+the core samples its configuration and pending start into the block tag and
+clears the pending start. A copy made at that same edge applies to the next
 block. A pending start is kept until a block takes it, so a second copy
 without a start never clears it.
 
