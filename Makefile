@@ -184,7 +184,8 @@ endef
 # ----------------------------------------------------------------------------
 # $(1) level
 define gds_rules
-$(BUILD)/$($(1).design)/final/$($(1).design).gds: $(BUILD)/$($(1).design)/final/$($(1).design).odb flow/common/gds_merge.py
+$(BUILD)/$($(1).design)/final/$($(1).design).gds: $(BUILD)/$($(1).design)/final/$($(1).design).odb flow/common/gds_merge.py \
+                                                    $($(1).macro_gds)
 	python3 flow/common/gds_merge.py --def $(BUILD)/$($(1).design)/final/$($(1).design).def \
 	  --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --output $$@ \
 	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $($(1).macro_lefs)) \
@@ -232,6 +233,16 @@ $(BUILD)/smx_top/timing_%/summary.rpt: $(BUILD)/smx_top/final/smx_top.odb constr
 
 timing-top: $(foreach mode,$(top.modes),$(BUILD)/smx_top/timing_$(mode)/summary.rpt)
 .PHONY: timing-top
+
+# The layout tool draws no pictures, so OpenROAD renders the final DEF
+# without a display, at half a micron a pixel.
+$(BUILD)/smx_top/final/smx_top.png: $(BUILD)/smx_top/final/smx_top.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(top.macro_lefs)' \
+	  DEF_FILE=$(BUILD)/smx_top/final/smx_top.def PICTURE_RESOLUTION=0.5 PICTURE_FILE=$@ \
+	  openroad -no_init -no_splash -exit flow/top/picture.tcl > $(BUILD)/smx_top/final/picture.log
+
+picture-top: $(BUILD)/smx_top/final/smx_top.png
+.PHONY: picture-top
 
 # ----------------------------------------------------------------------------
 # Housekeeping

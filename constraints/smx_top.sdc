@@ -132,6 +132,12 @@ if {$sdc_mode eq "shift"} {
   set_input_delay  {*}$ring -min 0.0 $ring_scan_inputs
   set_output_delay {*}$ring -max 0.0 $ring_scan_outputs
   set_output_delay {*}$ring -min 0.0 $ring_scan_outputs
+
+  # scan_en changes only between shift and capture at the 100 MHz test
+  # clock, so it gets the shift mode's 5 ns rather than one core period.
+  # Its tree reaches about 21,000 scan enables across the die and cannot
+  # settle within 847 ps, and repair would spend itself on it.
+  set_max_delay 5000.0 -from [get_ports scan_en]
 } else {
   # In functional mode the last flop of each chain carries functional data
   # to scan_out, which no one samples.
@@ -156,6 +162,10 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # ----------------------------------------------------------------------------
 # core_rst_n and ring_rst_n may change at any time and enter smx_reset_sync in
 # their own domain. They are bounded by one core period without hold, like
-# the crossings.
+# the crossings. Each gets a zero delay on its own clock, so that the bound
+# counts from the pin and the synchronizer's first stage is not left
+# unconstrained.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 847.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

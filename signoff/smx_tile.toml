@@ -23,6 +23,13 @@ name = "shift"
 sdc  = ["constraints/smx_tile.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Macros of the surrounding top, for the testbench
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
 # Every tile port is registered on both sides. The read word comes from a score

@@ -33,7 +33,7 @@ top.TILE_ROUTING_LAYER := M6
 # Bumps of each rail stand at BUMP_PITCH, the two rails offset by half a
 # pitch in x and y. The M8 and M9 straps of a net repeat at a fifth of it,
 # so that every bump lies on a strap of its own net.
-top.pdn.settings := BUMP_PITCH BUMP_PAD PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH \
+top.pdn.settings := MACRO_HALO BUMP_PITCH BUMP_PAD PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH \
                     PDN_M7_WIDTH PDN_M7_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH
 
 top.BUMP_PITCH     := 50
@@ -51,8 +51,51 @@ top.PDN_MESH_PITCH := 10
 # Placement
 # ----------------------------------------------------------------------------
 top.place.settings := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS \
-                      SETUP_SLACK_MARGIN
+                      PLACE_SETUP_MARGIN
 
 top.PLACE_DENSITY      := 0.60
 top.SCAN_CHAINS        := 17
+top.PLACE_SETUP_MARGIN := 50
 top.SETUP_SLACK_MARGIN := 0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# RAM_CLOCK_LEAD is how far each RAM's clock runs ahead of the registers that
+# drive it, at SS and FF. RAM_TAP_DELAY is the guessed delay of a tap at SS
+# and FF, by which the nets are ranked; the best RAM_TAP_TRIES are timed.
+top.cts.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
+                    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW RAM_CLOCK_LEAD RAM_TAP_BUFFER \
+                    RAM_TAP_DELAY RAM_TAP_REACH RAM_TAP_TRIES SCAN_CHAINS SETUP_SLACK_MARGIN \
+                    HOLD_SLACK_MARGIN HOLD_DONT_USE TIMING_CORNERS
+
+top.CTS_WIRE_LAYER       := M5
+top.CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
+top.CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+top.CTS_CLUSTER_SIZE     := 20
+top.CTS_CLUSTER_DIAMETER := 20
+top.CTS_MAX_SKEW         := 40
+top.RAM_CLOCK_LEAD       := 60
+top.RAM_TAP_BUFFER       := BUFx4_ASAP7_75t_L
+top.RAM_TAP_DELAY        := 30 18
+top.RAM_TAP_TRIES        := 6
+top.RAM_TAP_REACH        := 40
+top.HOLD_SLACK_MARGIN    := 5
+top.HOLD_DONT_USE        := *_ASAP7_75t_SL
+top.CLOCK_TREE_BUILT     := 1
+top.TIMING_CORNERS       := SS FF
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+top.route.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
+                      CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DONT_USE SCAN_CHAINS \
+                      CLOCK_TREE_BUILT TIMING_CORNERS
+
+top.MIN_CLOCK_ROUTING_LAYER := M4
+top.ROUTING_ADJUSTMENT      := 0.25
+
+# ----------------------------------------------------------------------------
+# Hand-off and timing by mode
+# ----------------------------------------------------------------------------
+top.final.settings := CLOCK_TREE_BUILT TIMING_CORNERS

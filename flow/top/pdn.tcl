@@ -61,7 +61,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 # A tile's supply pins are its M6 straps. M7 straps over the tile join them
 # to the mesh, and are the only top metal that the tile's signals share.
-define_pdn_grid -name tile -macro -cells smx_tile -voltage_domains CORE -starts_with POWER
+# The core's M5 and M6 straps stop a halo short of every macro; without it
+# one strap end came within 0.11 um of a tile's east pins, and the router
+# left shorts there.
+define_pdn_grid -name tile -macro -cells smx_tile -voltage_domains CORE -starts_with POWER \
+  -halo $::env(MACRO_HALO)
 add_pdn_stripe -grid tile -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M7_PITCH) -offset 2.0
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tile -layers {M7 M8}
@@ -71,7 +75,8 @@ add_pdn_connect -grid tile -layers {M7 M8}
 # ----------------------------------------------------------------------------
 # The RAM's supply pins are M4 rails under its M1 to M4 obstruction, so M5
 # straps over the macro pick them up.
-define_pdn_grid -name ram -macro -cells fakeram7_64x256 -voltage_domains CORE -starts_with POWER
+define_pdn_grid -name ram -macro -cells fakeram7_64x256 -voltage_domains CORE -starts_with POWER \
+  -halo $::env(MACRO_HALO)
 add_pdn_stripe -grid ram -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) -offset 1.0
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}

@@ -141,8 +141,10 @@ repair_tie_fanout [lindex [get_lib_pins */[lindex $::env(TIE_HIGH) 0]/[lindex $:
 
 detailed_placement
 
+# The margin keeps slack in hand for the clock tree, whose skew across the
+# row statistics registers came to about 30 ps against them.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Legalisation

@@ -1,0 +1,12 @@
+# ============================================================================
+# picture.tcl
+# Layout picture of the top from its final DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)

@@ -1,0 +1,65 @@
+# ============================================================================
+# route.tcl
+# Top global and detailed routing with repair between
+# ============================================================================
+
+source flow/common/setup.tcl
+source flow/common/report.tcl
+source flow/common/scan_stitch.tcl
+source flow/top/scan_trace.tcl
+source flow/top/clock_report.tcl
+
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $layers $::env(ROUTING_ADJUSTMENT)
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+run_hook route
+
+# ----------------------------------------------------------------------------
+# Global route and repair
+# ----------------------------------------------------------------------------
+# The route stops here on overflow, with the congestion report written.
+global_route -congestion_report_file $stage_dir/congestion.rpt
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
+
+set_dont_use $::env(HOLD_DONT_USE)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_DONT_USE)
+set_dont_use $::env(DONT_USE_CELLS)
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+
+check_top_chains $::env(SCAN_CHAINS) $stage_dir/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $stage_dir/drc.rpt
+
+# Repair on extracted wires, with the routes mended around each change.
+run_hook routed
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_top_chains $::env(SCAN_CHAINS) $stage_dir/scan_chains.rpt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# The database is written ahead of extraction, which drops the router's
+# patches from it.
+write_stage $stage_dir $design
+
+read_extracted $stage_dir $design
+report_stage $stage_dir
+report_top_clocks $stage_dir/clock.rpt
