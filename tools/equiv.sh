@@ -5,8 +5,9 @@
 # ============================================================================
 #
 # equiv.sh WORK_FOLDER NETLIST HINTS_FOLDER
-# The environment gives DESIGN, SYNTH_RTL, LIB_FILES, MACRO_LIBS, THREADS and
-# SCAN_PORTS (the scan outputs that the flow has stitched, empty before).
+# The environment gives DESIGN, SYNTH_RTL, LIB_FILES, MACRO_LIBS, THREADS,
+# CLOCK_PORTS and SCAN_PORTS (the scan outputs that the flow has stitched,
+# empty before).
 
 set -euo pipefail
 
@@ -21,10 +22,24 @@ mkdir -p "$work/in"
 
 libs=()
 lib_list=""
+# The job runs in its own folder, so every library is named by its full path.
 for lib in $LIB_FILES $MACRO_LIBS; do
+  lib=$(realpath "$lib")
   libs+=(--lib "$lib")
   lib_list+="'$lib', "
 done
+
+clock_list=""
+for clock in ${CLOCK_PORTS:-clk}; do
+  clock_list+="'$clock', "
+done
+
+# With two clocks the control rule is turned off, so glitches and crossings
+# are left to the crossing check of sign-off.
+control=""
+if [ "$(wc -w <<< "${CLOCK_PORTS:-clk}")" -gt 1 ]; then
+  control="control_rule: off"
+fi
 
 removed=()
 for port in $SCAN_PORTS; do
@@ -63,7 +78,7 @@ liberty_files: [${lib_list%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
 hints: ['in/hints']
 ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']
 threads: $THREADS
@@ -71,6 +86,7 @@ budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 $constants
+$control
 EOF
 
 cd "$work"
