@@ -23,6 +23,7 @@ LEVELS := tile top
 tile.design     := smx_tile
 tile.rtl        := rtl/smx_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/arith/*.sv rtl/tile/*.sv))
 tile.sdc        := constraints/smx_tile.sdc
+tile.clock_ports := clk
 tile.blackboxes :=
 tile.macro_lefs :=
 tile.macro_libs  =
@@ -39,6 +40,7 @@ tile.abstract   := route
 top.design     := smx_top
 top.rtl        := rtl/smx_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/arith/*.sv rtl/tile/*.sv rtl/top/*.sv))
 top.sdc        := constraints/smx_top.sdc
+top.clock_ports := core_clk ring_clk
 top.blackboxes := smx_tile
 top.macro_lefs := $(RAM_LEF) $(BUILD)/smx_tile/abstract/smx_tile.lef
 top.macro_gds  := $(BUILD)/smx_tile/final/smx_tile.gds
@@ -204,11 +206,11 @@ endef
 # $(1) level
 define equiv_rules
 equiv-synth-$(1): $(BUILD)/$($(1).design)/synth/$($(1).design).v
-	env $$(call level_env,$(1),SS) $$(call synth_env,$(1)) SCAN_PORTS= \
+	env $$(call level_env,$(1),SS) $$(call synth_env,$(1)) CLOCK_PORTS='$($(1).clock_ports)' SCAN_PORTS= \
 	  $$(call equiv_run,$(BUILD)/$($(1).design)/equiv_synth,$$<,$(BUILD)/$($(1).design)/synth/hints)
 
 equiv-final-$(1): $(BUILD)/$($(1).design)/final/$($(1).design).odb
-	env $$(call level_env,$(1),SS) $$(call synth_env,$(1)) SCAN_PORTS=scan_out \
+	env $$(call level_env,$(1),SS) $$(call synth_env,$(1)) CLOCK_PORTS='$($(1).clock_ports)' SCAN_PORTS=scan_out \
 	  $$(call equiv_run,$(BUILD)/$($(1).design)/equiv_final,$(BUILD)/$($(1).design)/final/$($(1).design).v,$(BUILD)/$($(1).design)/synth/hints)
 
 .PHONY: equiv-synth-$(1) equiv-final-$(1)
@@ -301,7 +303,7 @@ test-check-floorplan:
 CI_DIR       := $(BUILD)/ci
 SIGNOFF_JOBS := 8
 TILE_CI_STAGES := place cts route final
-TOP_CI_STAGES  := place
+TOP_CI_STAGES  := place cts route final
 
 test-model:
 	python3 -m unittest discover -s model/tests
@@ -336,7 +338,7 @@ early: place-tile place-top
 	signoff run signoff/smx_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/smx_tile/place/smx_tile.def --out $(CI_DIR)/early-tile
 	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/smx_top/place/smx_top.def --out $(CI_DIR)/early-top
 
-ci: test-model test-own-checks function flow-gates check-floorplan-tile check-floorplan-top early equiv-final-tile
+ci: test-model test-own-checks function flow-gates check-floorplan-tile check-floorplan-top early equiv-final-tile equiv-final-top
 	@echo "ci: PASS"
 
 .PHONY: test-model test-own-checks function flow-gates early ci
