@@ -294,6 +294,36 @@ test-check-floorplan:
 .PHONY: check-floorplan-top check-floorplan-tile test-check-floorplan
 
 # ----------------------------------------------------------------------------
+# Scan shift and power at the three loads
+# ----------------------------------------------------------------------------
+# Both run on the routed database. Each is held to its bad cases first.
+SCAN_SHIFT  := python3 scripts/scan_shift.py
+POWER_LOADS := env LIBS_TT='$(LIBS_TT)' python3 scripts/power_loads.py
+SCAN_CASES  := $(BUILD)/verif/scan_cases
+
+scan-shift-tile: $(BUILD)/smx_tile/final/smx_tile.odb
+	$(SCAN_SHIFT) tile
+
+scan-shift-top: $(BUILD)/smx_tile/final/smx_tile.odb $(BUILD)/smx_top/final/smx_top.odb
+	$(SCAN_SHIFT) top
+
+power-loads-tile: $(BUILD)/smx_tile/final/smx_tile.odb
+	$(POWER_LOADS)
+
+test-scan-shift: $(BUILD)/smx_tile/final/smx_tile.odb
+	@for fault in swap cut hold; do \
+	  python3 tests/cases/scan_shift/break_chain.py $(BUILD)/smx_tile/final/smx_tile.v smx_tile $$fault $(SCAN_CASES)/$$fault/smx_tile.v; \
+	  status=0; out=$$($(SCAN_SHIFT) tile --netlist smx_tile=$(SCAN_CASES)/$$fault/smx_tile.v --work $(SCAN_CASES)/$$fault/work) || status=$$?; \
+	  echo "$$out"; test $$status -eq 1 || { echo "$$fault: expected exit 1, got $$status"; exit 1; }; \
+	  while read -r chain; do echo "$$out" | grep -Eq "^$$chain +.*FAIL" || { echo "$$fault: chain $$chain passed"; exit 1; }; done < tests/cases/scan_shift/$$fault.expected; \
+	done
+
+test-power-loads: power-loads-tile
+	$(call expect_exit_1,$(POWER_LOADS) --work $(BUILD)/verif/power_swapped --vcd full=$(BUILD)/verif/power_loads/idle/idle.vcd --vcd idle=$(BUILD)/verif/power_loads/full/full.vcd --vcd decode=$(BUILD)/verif/power_loads/decode/decode.vcd)
+
+.PHONY: scan-shift-tile scan-shift-top power-loads-tile test-scan-shift test-power-loads
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # make ci is the test command of the README. It runs the model's tests, the
