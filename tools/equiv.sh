@@ -6,8 +6,8 @@
 #
 # equiv.sh WORK_FOLDER NETLIST HINTS_FOLDER
 # The environment gives DESIGN, SYNTH_RTL, LIB_FILES, MACRO_LIBS, THREADS,
-# CLOCK_PORTS and SCAN_PORTS (the scan outputs that the flow has stitched,
-# empty before).
+# CLOCK_PORTS, SCAN_PORTS (the scan outputs that the flow has stitched, empty
+# before) and EQUIV_PREPARE (a command run on the copy of the netlist).
 
 set -euo pipefail
 
@@ -57,6 +57,12 @@ cp "$netlist" "$work/in/net.v"
 for port in $SCAN_PORTS; do
   sed -i -E "s/^( *)output( .*\\b${port}\\b *;)/\\1wire\\2/; s/^( *)${port} *,\$//; s/, *${port} *,/,/; s/, *${port} *\\)/)/; s/\\( *${port} *,/(/" "$work/in/net.v"
 done
+
+# A level may rewire what its flow stitched, so that the copy is compared in
+# functional mode on the RTL's connections.
+if [ -n "${EQUIV_PREPARE:-}" ]; then
+  $EQUIV_PREPARE "$work/in/net.v"
+fi
 
 cp -r "$hints" "$work/in/hints"
 
