@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/smx_top.limits.toml"
+include = ["signoff/smx_top.limits.toml", "signoff/smx_top.power.toml"]
 design  = "design.json"
 patience = 3
 
