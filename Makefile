@@ -173,9 +173,10 @@ define abstract_rules
 $(BUILD)/$($(1).design)/abstract/inputs.sha256: $(call stage_input,$(1),$($(1).abstract)) flow/$(1)/abstract.tcl $(FLOW_COMMON) $($(1).sdc) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(call layout_env,$(1),SS) $$(call stage_env,$(1),abstract))
 
-$(addprefix $(BUILD)/$($(1).design)/abstract/$($(1).design),.lef _ss.lib _ff.lib) &: $(BUILD)/$($(1).design)/abstract/inputs.sha256
+$(addprefix $(BUILD)/$($(1).design)/abstract/$($(1).design),.lef _ss.lib _tt.lib _ff.lib) &: $(BUILD)/$($(1).design)/abstract/inputs.sha256
 	$$(call timed_run,abstract-$(1),$$(@D),\
 	  $$(call abstract_run,$(1),SS) && \
+	  $$(call abstract_run,$(1),TT) && \
 	  $$(call abstract_run,$(1),FF))
 
 abstract-$(1): $(BUILD)/$($(1).design)/abstract/$($(1).design).lef
@@ -355,11 +356,11 @@ test-own-checks: test-check-floorplan
 	python3 scripts/xcheck_reset.py --work $(CI_DIR)/xcheck
 
 function:
-	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 flow-gates: $(foreach stage,$(TILE_CI_STAGES),$(stage)-tile) $(foreach stage,$(TOP_CI_STAGES),$(stage)-top)
-	$(foreach stage,$(TILE_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_tile/$(stage) --design smx_tile $(if $(filter route final,$(stage)),--routed) &&) true
-	$(foreach stage,$(TOP_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_top/$(stage) --design smx_top $(if $(filter route final,$(stage)),--routed) &&) true
+	$(foreach stage,$(TILE_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_tile/$(stage) --design smx_tile $(if $(filter route,$(stage)),--routed) &&) true
+	$(foreach stage,$(TOP_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_top/$(stage) --design smx_top $(if $(filter route,$(stage)),--routed) &&) true
 	tail -n +9 signoff/smx_top.power.toml | cmp - $(BUILD)/smx_top/pdn/power_sources.toml
 	python3 scripts/gating_share.py $(BUILD)/smx_tile/synth/smx_tile.v
 	python3 scripts/vt_mix.py $(BUILD)/smx_tile/final/smx_tile.def

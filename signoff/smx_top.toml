@@ -34,7 +34,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "smx_tile"
 lef  = "build/smx_tile/abstract/smx_tile.lef"
 gds  = "build/smx_tile/final/smx_tile.gds"
-lib  = { slow = "build/smx_tile/abstract/smx_tile_ss.lib", fast = "build/smx_tile/abstract/smx_tile_ff.lib" }
+lib  = { slow = "build/smx_tile/abstract/smx_tile_ss.lib", typical = "build/smx_tile/abstract/smx_tile_tt.lib", fast = "build/smx_tile/abstract/smx_tile_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan inserted by the flow
