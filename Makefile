@@ -326,6 +326,25 @@ test-power-loads: power-loads-tile
 .PHONY: scan-shift-tile scan-shift-top power-loads-tile test-scan-shift test-power-loads
 
 # ----------------------------------------------------------------------------
+# Flat timing of the top with its tiles
+# ----------------------------------------------------------------------------
+# One session a mode and corner, run one after the other. The check is held
+# to its two bad cases first (exit 1 on a short period, exit 2 on missing wires).
+FLAT_TIMING := env LIBS_SS='$(LIBS_SS)' LIBS_FF='$(LIBS_FF)' RAM_LIB='$(RAM_LIB)' RAM_LEF='$(RAM_LEF)' \
+                 TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' python3 scripts/flat_timing.py --threads 4
+
+flat-timing: $(BUILD)/smx_top/final/smx_top.odb $(BUILD)/smx_tile/final/smx_tile.odb
+	$(FLAT_TIMING) --work $(BUILD)/flat
+
+test-flat-timing: $(BUILD)/smx_top/final/smx_top.odb $(BUILD)/smx_tile/final/smx_tile.odb
+	$(call expect_exit_1,$(FLAT_TIMING) --sdc func=tests/cases/flat_timing/short_period.func.sdc --work $(BUILD)/flat/short_period)
+	@status=0; $(FLAT_TIMING) --sdc func=constraints/smx_top.func.sdc --tile-spef tests/cases/flat_timing/no_wires_tile.spef \
+	  --work $(BUILD)/flat/no_wires || status=$$?; \
+	test $$status -eq 2 || { echo "expected exit 2 without tile wires (got $$status)"; exit 1; }
+
+.PHONY: flat-timing test-flat-timing
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # make ci is the test command of the README. It runs the model's tests, the
