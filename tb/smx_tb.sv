@@ -348,6 +348,9 @@ module smx_tb;
   bit         file_check = 0;
   bit [511:0] file_a     [512];
   bit [71:0]  file_st    [512];
+  string      file_a_name;
+  string      file_st_name;
+  int         file_a_count;
   int         file_st_count;
   int         file_a_next;
   int         file_st_next;
@@ -400,9 +403,9 @@ module smx_tb;
     else
       tracks = keep;
 
-    if (file_check && file_a_next < 512) begin
+    if (file_check && file_a_next < file_a_count) begin
       if (file_a[file_a_next] != seen)
-        report_a("block_a.hex", slot, file_a[file_a_next], seen);
+        report_a(file_a_name, slot, file_a[file_a_next], seen);
       file_a_next++;
     end
   endfunction
@@ -440,7 +443,7 @@ module smx_tb;
 
     if (file_check && file_st_next < file_st_count) begin
       if (file_st[file_st_next] != seen)
-        fail($sformatf("block_st.hex word %0d: expected %s, seen %s", file_st_next,
+        fail($sformatf("%s word %0d: expected %s, seen %s", file_st_name, file_st_next,
                        st_text(file_st[file_st_next]), st_text(seen)));
       file_st_next++;
     end
@@ -450,7 +453,7 @@ module smx_tb;
     foreach (tracks[h])
       if (tracks[h].a_queue.size() > 0)
         void'(tracks[h].a_queue.pop_front());
-    if (file_check && file_a_next < 512)
+    if (file_check && file_a_next < file_a_count)
       file_a_next++;
   endfunction
 
@@ -1241,6 +1244,8 @@ module smx_tb;
     report_commits(1);
   endtask
 
+  localparam int ROUNDING_BLOCKS = 2;
+
   task automatic test_edge();
     bit [63:0] rows;
     bit [63:0] previous;
@@ -1268,6 +1273,9 @@ module smx_tb;
       file_st_count = 0;
     end
     file_check   = 1'b1;
+    file_a_name  = "block_a.hex";
+    file_st_name = "block_st.hex";
+    file_a_count = 512;
     file_a_next  = 0;
     file_st_next = 0;
 
@@ -1314,13 +1322,61 @@ module smx_tb;
     source.offset_edge_block();
     stream.add_block(source);
     drain();
+    report_file_blocks("reference");
 
-    if (file_a_next != 512 || file_st_next != file_st_count)
-      fail($sformatf("reference blocks: %0d of 512 A beats and %0d of %0d statistics words compared",
-                     file_a_next, file_st_next, file_st_count));
-    else
-      $display("NOTE [%s] reference blocks matched: 512 A beats, %0d statistics words", test_name, file_st_count);
+    // log2e rounding blocks, one sequence
+    foreach (file_in[k])
+      file_in[k] = '1;
+    foreach (file_cfg[k])
+      file_cfg[k] = '1;
+    foreach (file_a[k])
+      file_a[k] = '1;
+    foreach (file_st[k])
+      file_st[k] = '1;
+    if (load_ok("tests/cases/rounding_in.hex"))
+      $readmemh("tests/cases/rounding_in.hex", file_in);
+    if (load_ok("tests/cases/rounding_cfg.hex"))
+      $readmemh("tests/cases/rounding_cfg.hex", file_cfg);
+    if (load_ok("tests/cases/rounding_a.hex"))
+      $readmemh("tests/cases/rounding_a.hex", file_a);
+    if (load_ok("tests/cases/rounding_st.hex"))
+      $readmemh("tests/cases/rounding_st.hex", file_st);
+    file_a_name   = "rounding_a.hex";
+    file_st_name  = "rounding_st.hex";
+    file_a_count  = ROUNDING_BLOCKS * BEATS;
+    file_st_count = ROUNDING_BLOCKS * ROWS;
+    file_a_next   = 0;
+    file_st_next  = 0;
+    if (file_in[file_a_count - 1] == '1 || file_in[file_a_count] != '1 || file_cfg[ROUNDING_BLOCKS - 1] == '1
+        || file_a[file_a_count - 1] == '1 || file_st[file_st_count - 1] == '1 || file_st[file_st_count] != '1) begin
+      fail("rounding block files do not hold exactly two blocks");
+      file_a_count  = 0;
+      file_st_count = 0;
+    end
+
+    for (int n = 0; n < ROUNDING_BLOCKS; n++) begin
+      rows = file_cfg[n][63:0];
+      if (n == 0 || rows != previous || file_cfg[n][64]) begin
+        wait_driver();
+        commit_rows(rows, file_cfg[n][64]);
+        wait_config();
+      end
+      previous = rows;
+      for (int b = 0; b < BEATS; b++)
+        stream.add(ITEM_BEAT, file_in[64 * n + b]);
+    end
+    drain();
+    report_file_blocks("rounding");
   endtask
+
+  function automatic void report_file_blocks(string name);
+    if (file_a_next != file_a_count || file_st_next != file_st_count)
+      fail($sformatf("%s blocks: %0d of %0d A beats and %0d of %0d statistics words compared", name,
+                     file_a_next, file_a_count, file_st_next, file_st_count));
+    else
+      $display("NOTE [%s] %s blocks matched: %0d A beats, %0d statistics words", test_name, name,
+               file_a_count, file_st_count);
+  endfunction
 
   // --------------------------------------------------------------------------
   // Main
