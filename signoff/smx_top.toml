@@ -41,7 +41,7 @@ lib  = { slow = "build/smx_tile/abstract/smx_tile_ss.lib", typical = "build/smx_
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after placement"
 
@@ -53,3 +53,13 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each synchronised in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.req", "u_config_cdc.ack", "u_config_cdc.need"]
+reason = "levels of the four-phase configuration handshake, each through smx_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.held_rows", "u_config_cdc.held_start"]
+reason = "held by the ring side while req is high; the core copies them only once the synchronized req is seen"
