@@ -345,6 +345,29 @@ test-flat-timing: $(BUILD)/smx_top/final/smx_top.odb $(BUILD)/smx_tile/final/smx
 .PHONY: flat-timing test-flat-timing
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# make signoff rebuilds both levels to GDS, runs the sign-off command on the
+# tile and then on the top, and runs the project's own target scripts on the
+# same databases. It is run outside CI.
+signoff-tile: gds-tile abstract-tile
+	signoff run signoff/smx_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: gds-top signoff-tile
+	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS)
+
+own-targets: scan-shift-tile scan-shift-top power-loads-tile flat-timing check-floorplan-tile check-floorplan-top
+	python3 scripts/xcheck_reset.py --work $(BUILD)/verif/xcheck
+	python3 scripts/gating_share.py $(BUILD)/smx_tile/synth/smx_tile.v
+	python3 scripts/gating_share.py $(BUILD)/smx_top/synth/smx_top.v --blackbox smx_tile
+	python3 scripts/vt_mix.py $(BUILD)/smx_tile/final/smx_tile.def
+	python3 scripts/vt_mix.py $(BUILD)/smx_top/final/smx_top.def
+
+signoff: signoff-top own-targets
+
+.PHONY: signoff-tile signoff-top own-targets signoff
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # make ci is the test command of the README. It runs the model's tests, the

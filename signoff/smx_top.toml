@@ -37,6 +37,17 @@ gds  = "build/smx_tile/final/smx_tile.gds"
 lib  = { slow = "build/smx_tile/abstract/smx_tile_ss.lib", typical = "build/smx_tile/abstract/smx_tile_tt.lib", fast = "build/smx_tile/abstract/smx_tile_ff.lib" }
 
 # ----------------------------------------------------------------------------
+# Scan outputs in functional mode
+# ----------------------------------------------------------------------------
+# The specification budgets the scan ports in shift mode only. In func the last
+# flop of each chain still drives scan_out, which is timed with no outside
+# delay so that every output stays constrained.
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.0]
+
+# ----------------------------------------------------------------------------
 # Scan inserted by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
