@@ -741,5 +741,42 @@ flat timing across the hierarchy, and skew and insertion delay.
 RTL freeze
 ==========
 
-At RTL freeze the outline of section 11 is derived from the synthesized
-areas, and RTL freeze has not yet been declared.
+The RTL is frozen from this revision on. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit. The outline
+is derived below from the synthesized areas at LANES = 8 and replaces the
+first estimate of the floorplan section.
+
+The sizes of the hard blocks follow from synthesis, as the next table shows.
+
+=================================  ==============  =========================================
+Item                               Size            Derivation
+=================================  ==============  =========================================
+tile cells, synthesized            3,661 um2       28,578 cells
+tile outline                       69.444 x        3,661 x 1.2 / 0.68, width to height 0.7,
+                                   98.28 um        whole sites and rows, 1.08 um margin
+score buffer                       33.25 x 46.8    kit macro, two per cluster
+cluster                            114.5 x 98.3    tile, 11.8 um channel, RAM column
+south arm height                   260.52 um       2.16 margin + 12 strip + 38 channel +
+                                                   2 x 98.28 + 11.8 gap
+bounding box                       522.72 um       twice the arm, rounded up to 4.32 um
+top cells, synthesized             9,278 um2       53,175 cells with 21,117 flops
+top cells, routed                  14,195 um2      +53% from scan, clock tree, repair and
+                                                   hold buffers
+=================================  ==============  =========================================
+
+The routed top fills its quarters as shown in the next table.
+
+=============  =====================================  ===========  ==========  ==========
+Quarter        Content                                Macros       Top cells   Filled
+                                                      (um2)        (um2)
+=============  =====================================  ===========  ==========  ==========
+south-west     hub, strip, channel, clusters 4 and 5  19,874       7,261       40%
+south-east     clusters 0 to 3, strip, channel        39,749       5,427       66%
+north-west     clusters 6 and 7, ring and scan pins   19,874       1,507       31%
+north-east     notch, blocked on every layer          0            0           0%
+=============  =====================================  ===========  ==========  ==========
+
+The die's bounding box is 522.72 x 522.72 um (273,236 um2), of which the L
+outside the notch is 204,927 um2. The box cannot shrink in this arrangement,
+because two stacked cluster rows with the strip and the channel fix the
+south arm's height, and the north-west quarter keeps its spare room.

@@ -1,0 +1,37 @@
+===================
+Louny-SMX run table
+===================
+
+Every layout run that decided something has a record in this folder, named
+in the first column. Slack is at SS with 5% derates and 25 ps of setup
+uncertainty. Hold is at FF once the clock tree is built (ideal clocks before
+it). Overflow is global-route overflow, and DRC is the detailed router's
+marker count.
+
+=================  ==========  ==========  ==========  =========  ===================  =====  ==========
+Record             Stage       WNS (ps)    TNS (ps)    Hold (ps)  Overflow             DRC    Cells
+=================  ==========  ==========  ==========  =========  ===================  =====  ==========
+tile-01            synthesis   estimate 0  n/a         n/a        n/a                  n/a    28,578
+tile-02            place       +19.5       0           +2.8       n/a                  n/a    29,952
+tile-02            cts         +11.8       0           +6.0       n/a                  n/a    33,339
+tile-03            route       +8.0        0           +5.5       0                    0      33,593
+tile-04            sign-off    +15.0       0           +5.0       n/a                  0      33,593
+top-floorplan      place       +25.5       0           n/a        n/a                  n/a    61,395
+top-floorplan      global      -55         -163        n/a        5,627 tracks         n/a    61,395
+                   route
+top-01             place       -46.4       -866.7      n/a        n/a                  n/a    68,211
+top-01             place       +31.4       0           n/a        n/a                  n/a    n/a
+top-04             place       +55.1       0           +33.5      n/a                  n/a    68,211
+top-02             cts         +7.2        0           +5.0       n/a                  n/a    82,995
+top-03             route       +1.7        0           +5.1       none over full       0      92,575
+                                                                  capacity
+top-04             final       +1.7        0           +5.1       n/a                  0      92,575
+=================  ==========  ==========  ==========  =========  ===================  =====  ==========
+
+The top-floorplan runs used estimated tile views and are superseded. The
+two top-01 rows are the placement before and after scan_en got its own bound
+in the flow's constraints; the top-04 rows are the rebuild of record. Cell counts after synthesis include scan flops, clock
+and repair buffers, and hold buffers (2,413 in the tile, 23,335 in the top).
+
+The picture ``smx_top.png`` shows the top of record top-04, drawn from its
+final DEF at 1.4 um a pixel.
