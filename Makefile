@@ -41,7 +41,6 @@ top.design     := smx_top
 top.rtl        := rtl/smx_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/arith/*.sv rtl/tile/*.sv rtl/top/*.sv))
 top.sdc        := constraints/smx_top.sdc
 top.clock_ports := core_clk ring_clk
-top.equiv_prepare := python3 scripts/unstitch_tile_scan.py
 top.blackboxes := smx_tile
 top.macro_lefs := $(RAM_LEF) $(BUILD)/smx_tile/abstract/smx_tile.lef
 top.macro_gds  := $(BUILD)/smx_tile/final/smx_tile.gds
@@ -212,7 +211,7 @@ equiv-synth-$(1): $(BUILD)/$($(1).design)/synth/$($(1).design).v
 	  $$(call equiv_run,$(BUILD)/$($(1).design)/equiv_synth,$$<,$(BUILD)/$($(1).design)/synth/hints)
 
 equiv-final-$(1): $(BUILD)/$($(1).design)/final/$($(1).design).odb
-	env $$(call level_env,$(1),SS) $$(call synth_env,$(1)) CLOCK_PORTS='$($(1).clock_ports)' SCAN_PORTS=scan_out EQUIV_PREPARE='$($(1).equiv_prepare)' \
+	env $$(call level_env,$(1),SS) $$(call synth_env,$(1)) CLOCK_PORTS='$($(1).clock_ports)' SCAN_PORTS=scan_out \
 	  $$(call equiv_run,$(BUILD)/$($(1).design)/equiv_final,$(BUILD)/$($(1).design)/final/$($(1).design).v,$(BUILD)/$($(1).design)/synth/hints)
 
 .PHONY: equiv-synth-$(1) equiv-final-$(1)

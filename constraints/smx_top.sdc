@@ -139,12 +139,12 @@ if {$sdc_mode eq "shift"} {
   # settle within 847 ps, and repair would spend itself on it.
   set_max_delay 5000.0 -from [get_ports scan_en]
 } else {
-  # In functional mode the last flop of each chain still drives scan_out,
-  # which is timed with no outside delay.
-  set_output_delay {*}$core -max 0.0 $core_scan_outputs
-  set_output_delay {*}$core -min 0.0 $core_scan_outputs
-  set_output_delay {*}$ring -max 0.0 $ring_scan_outputs
-  set_output_delay {*}$ring -min 0.0 $ring_scan_outputs
+  # In functional mode the last flop of each chain still drives scan_out.
+  # Nothing samples it there, so it gets a small project budget of 100 ps.
+  set_output_delay {*}$core -max 100.0 $core_scan_outputs
+  set_output_delay {*}$core -min   0.0 $core_scan_outputs
+  set_output_delay {*}$ring -max 100.0 $ring_scan_outputs
+  set_output_delay {*}$ring -min   0.0 $ring_scan_outputs
 }
 
 # ----------------------------------------------------------------------------

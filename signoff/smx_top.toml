@@ -40,19 +40,19 @@ lib  = { slow = "build/smx_tile/abstract/smx_tile_ss.lib", typical = "build/smx_
 # Scan outputs in functional mode
 # ----------------------------------------------------------------------------
 # The specification budgets the scan ports in shift mode only. In func the last
-# flop of each chain still drives scan_out, which is timed with no outside
-# delay so that every output stays constrained.
+# flop of each chain still drives scan_out, which gets a project budget of
+# 100 ps so that every output stays constrained.
 [[timing.port]]
 name      = ["scan_out*"]
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 # ----------------------------------------------------------------------------
 # Scan inserted by the flow
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the flow after placement"
 

@@ -21,10 +21,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
-# Chains 0 to 15 each run from their scan_in pin on the north edge through a
-# band of core_clk flops into a tile, which the RTL already threads through
-# two of its chains to scan_out. Chain 16 holds the ring_clk flops alone, so
-# that no chain crosses between the asynchronous clocks.
+# Chains 0 to 15 each run from their scan_in pin through two chains of a tile,
+# as the RTL threads them, and then through a band of core_clk flops to their
+# scan_out pin. The band follows the tile, so that every tile input stays on
+# the connection that the RTL gives it. Chain 16 holds the ring_clk flops
+# alone, so that no chain crosses between the asynchronous clocks.
 
 # Clock port behind a register's clock pin, through buffers and clock gates.
 proc clock_port {inst} {
@@ -112,10 +113,9 @@ for {set band 0} {$band < $core_chains} {incr band} {
   set last  [expr {($band + 1) * $count / $core_chains - 1}]
   set flops [south_order [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]
 
-  set tile     [$block findInst "u_tile_[expr {$chain / 2}]"]
-  set tile_pin [$tile findITerm "scan_in\[[expr {2 * ($chain % 2)}]\]"]
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  thread_chain $port_net $flops $tile_pin
+  set port     [$block findBTerm "scan_out\[$chain\]"]
+  set tile_net [$port getNet]
+  thread_chain $tile_net $flops $port
   lappend report [list $chain [llength $flops]]
 }
 lappend report [list 16 [llength $ring_order]]

@@ -93,9 +93,9 @@ proc scan_walk {net chain} {
   return [list $count $net]
 }
 
-# Chains 0 to 15 run from their scan_in port through top flops into
-# scan_in[0] or scan_in[2] of their tile, and leave the tile at scan_out[1]
-# or scan_out[3] for their scan_out port. Chain 16 runs from port to port.
+# Chains 0 to 15 run from their scan_in port into scan_in[0] or scan_in[2] of
+# their tile, leave the tile at scan_out[1] or scan_out[3], and run through
+# top flops to their scan_out port. Chain 16 runs from port to port.
 # The run stops on a broken chain or on a scan flop that no chain holds.
 proc check_top_chains {chains report_file} {
   set block [ord::get_db_block]
@@ -103,10 +103,10 @@ proc check_top_chains {chains report_file} {
   set total 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    lassign [scan_walk $in_net $chain] count net
     set out_port "scan_out\[$chain\]"
 
     if {$chain == $chains - 1} {
+      lassign [scan_walk $in_net $chain] count net
       if {[scan_reach $net [$block findBTerm $out_port] 64] != 0} {
         error "scan chain $chain: does not reach $out_port after $count flops"
       }
@@ -116,13 +116,13 @@ proc check_top_chains {chains report_file} {
       set first [expr {2 * ($chain % 2)}]
       set entry [$tile findITerm "scan_in\[$first\]"]
       set exit  [$tile findITerm "scan_out\[[expr {$first + 1}]\]"]
-      if {[scan_reach $net $entry 64] != 0} {
-        set loads [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
-        error "scan chain $chain: does not reach [$tile getName]/scan_in\[$first\] after $count flops, net [$net getName] has [join $loads { }]"
+      if {[scan_reach $in_net $entry 64] != 0} {
+        set loads [lmap iterm [$in_net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+        error "scan chain $chain: scan_in\[$chain\] does not reach [$tile getName]/scan_in\[$first\], net [$in_net getName] has [join $loads { }]"
       }
-      set port [$block findBTerm $out_port]
-      if {[scan_reach [$exit getNet] $port 64] != 0} {
-        error "scan chain $chain: [$tile getName]/scan_out\[[expr {$first + 1}]\] does not reach $out_port"
+      lassign [scan_walk [$exit getNet] $chain] count net
+      if {[scan_reach $net [$block findBTerm $out_port] 64] != 0} {
+        error "scan chain $chain: does not reach $out_port after [$tile getName] and $count flops"
       }
       lappend lines [format "chain %2d  %6d top flops  through %s" $chain $count [$tile getName]]
     }
