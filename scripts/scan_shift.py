@@ -77,6 +77,7 @@ class Module:
         self.directions = {}
         self.widths = {}
         self.instances = {}
+        self.assigns = []
 
     def port_bits(self, port):
         if port not in self.widths:
@@ -156,7 +157,18 @@ def parse_netlist(path):
                 position += 1
             position += 1
         elif value == "assign":
-            raise CannotRun(f"{path}: assign statements are not handled")
+            # Plain net aliases only, as the layout tool writes for a port
+            # that sits on a net of another name.
+            position += 1
+            left = expression()
+            if stream[position][1] != "=":
+                raise CannotRun(f"{path}: unreadable assign in {module.name}")
+            position += 1
+            right = expression()
+            if stream[position][1] != ";" or len(left) != len(right):
+                raise CannotRun(f"{path}: unreadable assign in {module.name}")
+            position += 1
+            module.assigns.extend(zip(left, right))
         elif module is not None and kind in ("name", "escaped"):
             cell = value
             name = stream[position + 1][1]
@@ -277,6 +289,9 @@ class Connectivity:
         self.loads = {}
         self.outputs = {}
         self.flops = set()
+        self.aliases = {}
+        for left, right in module.assigns:
+            self.aliases.setdefault(right, []).append(left)
         for name, (cell, pins) in module.instances.items():
             base = CELL_NAME.match(cell).group(1) if CELL_NAME.match(cell) else None
             if cell in modules:
@@ -313,6 +328,8 @@ class Connectivity:
                 seen.add(net)
                 if net.startswith("scan_out["):
                     found.append(("port", None, net, inverted))
+                for alias in self.aliases.get(net, []):
+                    further.append((alias, inverted))
                 for name, pin in self.loads.get(net, []):
                     cell = self.module.instances[name][0]
                     if pin == "SI":
