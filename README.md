@@ -14,21 +14,26 @@ sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 ## Status
 
 The design is **not signed off**. Both levels are synthesized, placed,
-routed and streamed to GDS at full size (LANES = 8). The tile has passed every
-sign-off check that does not depend on the testbench build, and the items that
-are still open are listed in `signoff/pending` with their figures. The RTL is
-frozen: the outline derived from the synthesized areas (a 522.72 um square box,
-273,236 um2, with the north-east quarter cut out) is in the specification's
-section on RTL freeze, and a later RTL change needs a reason from a report, a
-review or a failing test.
+routed and streamed to GDS at full size (LANES = 8). The tile partition has
+passed a whole run of the sign-off command (SIGNOFF PASS, record tile-05).
+The top level's whole run found five faults, of which four are mended in the
+committed scripts and configuration (record top-05); the static IR drop of
+the top is still over its share, and the top's run on the rebuilt layout has
+not finished. Every open item stands in `signoff/pending` with its figure.
+The RTL is frozen: the outline derived from the synthesized areas (a
+522.72 um square box, 273,236 um2, with the north-east quarter cut out) is in
+the specification's section on RTL freeze, and a later RTL change needs a
+reason from a report, a review or a failing test.
 
-The figures below come from commit `e5eca0a` and the runs named beside them
-(records in `runs/`, sign-off reports under `build/signoff/`).
+The figures below come from the runs named beside them (records in `runs/`,
+sign-off figures in `runs/signoff.csv`), on the layout scripts of commit
+`d02756e` for the tile and the top's timing, and of commit `6c72a61` for the
+tile's sign-off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 847 ps | setup +15.0 ps, hold +5.0 ps (sign-off) | tile-04 |
-| Core clock at SS, top | 847 ps | setup +1.7 ps, hold +5.1 ps (flow, extracted) | top-04 |
+| Core clock at SS, top | 847 ps | setup +0.8 ps, hold +8.3 ps (flow, extracted); flat with the tiles on top-04: +1.7 ps and +0.4 ps | top-05, flat_timing.py |
 | Throughput | 1 block / 64 cycles | 64 cycles (testbench `FIGURE block_cycles`) | bench, workload |
 | Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles (RTL assertion) | bench |
 | Tile cells | about 36,000 | 28,578 synthesized, 33,593 routed | tile-01, tile-03 |
@@ -39,8 +44,10 @@ The figures below come from commit `e5eca0a` and the runs named beside them
 | Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | gating_share.py |
 | Idle power / full load | at most 15% | 2.8% (tile only) | power_loads.py |
 | Decode power / full load | at most 35% | 14.7% (tiles only, estimate) | power_loads.py |
-| Static IR drop | 0.8% tile, 1.7% top | not yet measured by sign-off | open |
-| Router violations | none | tile 0, top 0 | tile-03, top-03 |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.31%; top VDD 3.35%, VSS 1.75% (open) | tile-05, top-05 |
+| Router violations | none | tile 0, top 0 | tile-03, top-05 |
+| Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | scan_shift.py |
+| Mutants caught | 85% all, 70% control | tile 90% and 100%, top passing | tile-05 |
 
 The top's cell count is well over the plan. About 10,500 of its synthesized
 cells are one inverter for each flop of the feeder's pipeline, because the
@@ -50,9 +57,18 @@ top's clock insertion of about 535 ps meets a minimum input delay of 0.
 
 ## What is open
 
-- Sign-off of the top level has not run to completion; the tile's run is in
-  `runs/` with its open items in `signoff/pending`.
-- Static IR drop, DRC and LVS of the top, and power of the top's own cells.
+- Static IR drop of the top: VDD 3.35% and VSS 1.75% against 1.7%, worst on
+  one row beside the inner corner of the notch and, without it, 2.12% in the
+  south strip. The grid needs denser straps there.
+- The top's whole sign-off run on the layout with its scan segments after the
+  tiles, and the top's row in `runs/signoff.csv`.
+- Power at the three loads covers the tiles only; the top's own cells and
+  RAMs are not in it.
+- The top's own cells are 53,175 against a plan of 28,000 and its routed
+  cells 92,575, for the causes given above. The tile is 28,578 against
+  36,000 at the largest accepted LANES.
+- Timing margins are thin: +0.8 ps of setup at the top and +0.4 ps of hold
+  flat at FF in shift.
 
 ## Building and testing
 
