@@ -26,6 +26,7 @@ top-02             cts         +7.2        0           +5.0       n/a           
 top-03             route       +1.7        0           +5.1       none over full       0      92,575
                                                                   capacity
 top-04             final       +1.7        0           +5.1       n/a                  0      92,575
+top-05             final       +0.6        0           +9.0       n/a                  0      96,443
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
@@ -33,5 +34,5 @@ two top-01 rows are the placement before and after scan_en got its own bound
 in the flow's constraints; the top-04 rows are the rebuild of record. Cell counts after synthesis include scan flops, clock
 and repair buffers, and hold buffers (2,413 in the tile, 23,335 in the top).
 
-The picture ``smx_top.png`` shows the top of record top-04, drawn from its
+The picture ``smx_top.png`` shows the top of record top-05, drawn from its
 final DEF at 1.4 um a pixel.

@@ -37,12 +37,17 @@ Chain order
 Chains 0 to 15 now run from their scan_in pin through the tile's two chains,
 as the RTL threads them, and then through the band of top flops to scan_out.
 The top was rebuilt from synthesis with this order in build/top2 and copied
-into place. The scan trace after the tree and after routing holds 1,305 or
-1,306 top flops behind each tile, and the route stage's figures are as
-before::
+into place. The sign-off structure check of that layout then found four
+scan_out nets with two drivers (scan_out[4], [9], [14] and [15]), because the
+tile's chain output stayed on the net named after the port while the port
+moved to the band's end. The tile's output now moves to a net of its own
+first. The scan trace after the tree and after routing holds 1,305 or 1,306
+top flops behind each tile, the shift simulation passes on all 17 chains,
+and the final stage reports the figures below::
 
-  setup       worst slack max 0.8
-  hold        worst slack min 8.3
+  setup       worst slack max 0.6
+  hold        worst slack min 9.0
+  cells       96443
   router markers 0
 
 Static IR drop

@@ -9,7 +9,7 @@ online softmax, and delivers the E4M3 block in A-operand register layout on a
 sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 (847 ps) at SS, 0.63 V, 100 C.
 
-![Routed top level (record top-04)](runs/smx_top.png)
+![Routed top level (record top-05)](runs/smx_top.png)
 
 ## Status
 
@@ -26,21 +26,20 @@ the specification's section on RTL freeze, and a later RTL change needs a
 reason from a report, a review or a failing test.
 
 The figures below come from the runs named beside them (records in `runs/`,
-sign-off figures in `runs/signoff.csv`), on the layout scripts of commit
-`d02756e` for the tile and the top's timing, and of commit `6c72a61` for the
-tile's sign-off.
+sign-off figures in `runs/signoff.csv`). The tile's figures come from commit
+`6c72a61` and the top's layout figures from commit `f6b3c70`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 847 ps | setup +15.0 ps, hold +5.0 ps (sign-off) | tile-04 |
-| Core clock at SS, top | 847 ps | setup +0.8 ps, hold +8.3 ps (flow, extracted); flat with the tiles on top-04: +1.7 ps and +0.4 ps | top-05, flat_timing.py |
+| Core clock at SS, top | 847 ps | setup +0.6 ps, hold +9.0 ps (flow, extracted); flat with the tiles on top-04: +1.7 ps and +0.4 ps | top-05, flat_timing.py |
 | Throughput | 1 block / 64 cycles | 64 cycles (testbench `FIGURE block_cycles`) | bench, workload |
 | Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles (RTL assertion) | bench |
 | Tile cells | about 36,000 | 28,578 synthesized, 33,593 routed | tile-01, tile-03 |
-| Top cells (own) | about 28,000 | 53,175 synthesized, 92,575 routed | top-04 |
+| Top cells (own) | about 28,000 | 53,175 synthesized, 96,443 routed | top-05 |
 | Tile utilization | 68% | 68% routed | tile-03 |
 | Channels between macros | at most 12 um | at most 11.89 um | top-floorplan |
-| SLVT share | at most 35% per level | tile 20.9%, top 4.8% | tile-03, top-04 |
+| SLVT share | at most 35% per level | tile 20.9%, top 5.3% | tile-03, top-05 |
 | Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | gating_share.py |
 | Idle power / full load | at most 15% | 2.8% (tile only) | power_loads.py |
 | Decode power / full load | at most 35% | 14.7% (tiles only, estimate) | power_loads.py |
@@ -65,9 +64,9 @@ top's clock insertion of about 535 ps meets a minimum input delay of 0.
 - Power at the three loads covers the tiles only; the top's own cells and
   RAMs are not in it.
 - The top's own cells are 53,175 against a plan of 28,000 and its routed
-  cells 92,575, for the causes given above. The tile is 28,578 against
+  cells 96,443, for the causes given above. The tile is 28,578 against
   36,000 at the largest accepted LANES.
-- Timing margins are thin: +0.8 ps of setup at the top and +0.4 ps of hold
+- Timing margins are thin: +0.6 ps of setup at the top and +0.4 ps of hold
   flat at FF in shift.
 
 ## Building and testing
