@@ -26,7 +26,7 @@ top-02             cts         +7.2        0           +5.0       n/a           
 top-03             route       +1.7        0           +5.1       none over full       0      92,575
                                                                   capacity
 top-04             final       +1.7        0           +5.1       n/a                  0      92,575
-top-05             final       +0.6        0           +9.0       n/a                  0      96,443
+top-05             final       +0.8        0           +8.3       n/a                  0      95,130
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The

@@ -37,18 +37,21 @@ Chain order
 Chains 0 to 15 now run from their scan_in pin through the tile's two chains,
 as the RTL threads them, and then through the band of top flops to scan_out.
 The top was rebuilt from synthesis with this order in build/top2 and copied
-into place. The sign-off structure check of that layout then found four
-scan_out nets with two drivers (scan_out[4], [9], [14] and [15]), because the
-tile's chain output stayed on the net named after the port while the port
-moved to the band's end. The tile's output now moves to a net of its own
-first. The scan trace after the tree and after routing holds 1,305 or 1,306
-top flops behind each tile, the shift simulation passes on all 17 chains,
-and the final stage reports the figures below::
+into place. The scan trace after the tree and after routing holds 1,305 or
+1,306 top flops behind each tile, the shift simulation passes on all 17
+chains, and the final stage reports the figures below::
 
-  setup       worst slack max 0.6
-  hold        worst slack min 9.0
-  cells       96443
+  setup       worst slack max 0.8
+  hold        worst slack min 8.3
+  cells       95130
   router markers 0
+
+The sign-off structure check of this layout found four scan_out nets with
+two drivers (scan_out[4], [9], [14] and [15]): the tile's chain output stays
+on the net named after the port while the port moves to the band's last
+flop. A try that moved the tile's output to a net of its own first was worse
+(seven such nets, and thirteen repair buffers left with an undriven input
+after the later repair stages), so it was taken back. The item stays open.
 
 Static IR drop
 ==============

@@ -113,14 +113,8 @@ for {set band 0} {$band < $core_chains} {incr band} {
   set last  [expr {($band + 1) * $count / $core_chains - 1}]
   set flops [south_order [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]
 
-  # The tile's chain output moves to a net of its own, so that the net named
-  # after the port is left with no driver and the port goes to the band's end.
-  set port      [$block findBTerm "scan_out\[$chain\]"]
-  set tile      [$block findInst "u_tile_[expr {$chain / 2}]"]
-  set tile_term [$tile findITerm "scan_out\[[expr {2 * ($chain % 2) + 1}]\]"]
-  set tile_net  [odb::dbNet_create $block "scan_tile_out_$chain"]
-  $tile_term disconnect
-  $tile_term connect $tile_net
+  set port     [$block findBTerm "scan_out\[$chain\]"]
+  set tile_net [$port getNet]
   thread_chain $tile_net $flops $port
   lappend report [list $chain [llength $flops]]
 }

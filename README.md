@@ -16,10 +16,10 @@ sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 The design is **not signed off**. Both levels are synthesized, placed,
 routed and streamed to GDS at full size (LANES = 8). The tile partition has
 passed a whole run of the sign-off command (SIGNOFF PASS, record tile-05).
-The top level's whole run found five faults, of which four are mended in the
-committed scripts and configuration (record top-05); the static IR drop of
-the top is still over its share, and the top's run on the rebuilt layout has
-not finished. Every open item stands in `signoff/pending` with its figure.
+The top level's whole run found five faults, of which three are mended in
+the committed scripts and configuration (record top-05); four scan_out nets
+still carry two drivers, the static IR drop of the top is
+over its share, and the top's run on the rebuilt layout has not finished. Every open item stands in `signoff/pending` with its figure.
 The RTL is frozen: the outline derived from the synthesized areas (a
 522.72 um square box, 273,236 um2, with the north-east quarter cut out) is in
 the specification's section on RTL freeze, and a later RTL change needs a
@@ -27,19 +27,19 @@ reason from a report, a review or a failing test.
 
 The figures below come from the runs named beside them (records in `runs/`,
 sign-off figures in `runs/signoff.csv`). The tile's figures come from commit
-`6c72a61` and the top's layout figures from commit `f6b3c70`.
+`6c72a61` and the top's layout figures from commit `d02756e`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 847 ps | setup +15.0 ps, hold +5.0 ps (sign-off) | tile-04 |
-| Core clock at SS, top | 847 ps | setup +0.6 ps, hold +9.0 ps (flow, extracted); flat with the tiles on top-04: +1.7 ps and +0.4 ps | top-05, flat_timing.py |
+| Core clock at SS, top | 847 ps | setup +0.8 ps, hold +8.3 ps (flow, extracted); flat with the tiles on top-04: +1.7 ps and +0.4 ps | top-05, flat_timing.py |
 | Throughput | 1 block / 64 cycles | 64 cycles (testbench `FIGURE block_cycles`) | bench, workload |
 | Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles (RTL assertion) | bench |
 | Tile cells | about 36,000 | 28,578 synthesized, 33,593 routed | tile-01, tile-03 |
-| Top cells (own) | about 28,000 | 53,175 synthesized, 96,443 routed | top-05 |
+| Top cells (own) | about 28,000 | 53,175 synthesized, 95,130 routed | top-05 |
 | Tile utilization | 68% | 68% routed | tile-03 |
 | Channels between macros | at most 12 um | at most 11.89 um | top-floorplan |
-| SLVT share | at most 35% per level | tile 20.9%, top 5.3% | tile-03, top-05 |
+| SLVT share | at most 35% per level | tile 20.9%, top 5.9% | tile-03, top-05 |
 | Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | gating_share.py |
 | Idle power / full load | at most 15% | 2.8% (tile only) | power_loads.py |
 | Decode power / full load | at most 35% | 14.7% (tiles only, estimate) | power_loads.py |
@@ -59,14 +59,16 @@ top's clock insertion of about 535 ps meets a minimum input delay of 0.
 - Static IR drop of the top: VDD 3.35% and VSS 1.75% against 1.7%, worst on
   one row beside the inner corner of the notch and, without it, 2.12% in the
   south strip. The grid needs denser straps there.
+- Four scan_out nets of the top carry both a tile's chain output and the
+  end of a top band (sign-off structure check).
 - The top's whole sign-off run on the layout with its scan segments after the
   tiles, and the top's row in `runs/signoff.csv`.
 - Power at the three loads covers the tiles only; the top's own cells and
   RAMs are not in it.
 - The top's own cells are 53,175 against a plan of 28,000 and its routed
-  cells 96,443, for the causes given above. The tile is 28,578 against
+  cells 95,130, for the causes given above. The tile is 28,578 against
   36,000 at the largest accepted LANES.
-- Timing margins are thin: +0.6 ps of setup at the top and +0.4 ps of hold
+- Timing margins are thin: +0.8 ps of setup at the top and +0.4 ps of hold
   flat at FF in shift.
 
 ## Building and testing
