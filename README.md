@@ -16,10 +16,11 @@ sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 The design is **not signed off**. Both levels are synthesized, placed,
 routed and streamed to GDS at full size (LANES = 8). The tile partition has
 passed a whole run of the sign-off command (SIGNOFF PASS, record tile-05).
-The top level's whole run found five faults, of which three are mended in
-the committed scripts and configuration (record top-05); four scan_out nets
-still carry two drivers, the static IR drop of the top is
-over its share, and the top's run on the rebuilt layout has not finished. Every open item stands in `signoff/pending` with its figure.
+The top level's whole run found five faults (record top-05). Four are mended
+in the committed scripts and configuration. The static IR drop of the top is
+over its share, and the rebuilt layout shows a new fault: four scan_out nets
+carry two drivers. The top's whole run on the rebuilt layout has not
+finished. Every open item stands in `signoff/pending` with its figure.
 The RTL is frozen: the outline derived from the synthesized areas (a
 522.72 um square box, 273,236 um2, with the north-east quarter cut out) is in
 the specification's section on RTL freeze, and a later RTL change needs a
