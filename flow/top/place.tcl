@@ -116,6 +116,10 @@ for {set band 0} {$band < $core_chains} {incr band} {
   set port     [$block findBTerm "scan_out\[$chain\]"]
   set tile_net [$port getNet]
   thread_chain $tile_net $flops $port
+
+  # The tile's net still bears the port's name, which the netlist would then
+  # give two drivers, so it takes a name of its own.
+  $tile_net rename "scan_tile_out_$chain"
   lappend report [list $chain [llength $flops]]
 }
 lappend report [list 16 [llength $ring_order]]

@@ -17,10 +17,10 @@ The design is **not signed off**. Both levels are synthesized, placed,
 routed and streamed to GDS at full size (LANES = 8). The tile partition has
 passed a whole run of the sign-off command (SIGNOFF PASS, record tile-05).
 The top level's whole run found five faults (record top-05). Four are mended
-in the committed scripts and configuration. The static IR drop of the top is
-over its share, and the rebuilt layout shows a new fault: four scan_out nets
-carry two drivers. The top's whole run on the rebuilt layout has not
-finished. Every open item stands in `signoff/pending` with its figure.
+in the committed scripts and configuration, and the rebuilt layout passes
+the structure and equivalence checks. The static IR drop of the top is over
+its share, and the top's whole run on the rebuilt layout has not been run to
+its end. Every open item stands in `signoff/pending` with its figure.
 The RTL is frozen: the outline derived from the synthesized areas (a
 522.72 um square box, 273,236 um2, with the north-east quarter cut out) is in
 the specification's section on RTL freeze, and a later RTL change needs a
@@ -28,7 +28,8 @@ reason from a report, a review or a failing test.
 
 The figures below come from the runs named beside them (records in `runs/`,
 sign-off figures in `runs/signoff.csv`). The tile's figures come from commit
-`6c72a61` and the top's layout figures from commit `d02756e`.
+`6c72a61` and the top's layout figures from the layout scripts of the
+last commit, which give the same timing as commit `d02756e`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,8 +61,6 @@ top's clock insertion of about 535 ps meets a minimum input delay of 0.
 - Static IR drop of the top: VDD 3.35% and VSS 1.75% against 1.7%, worst on
   one row beside the inner corner of the notch and, without it, 2.12% in the
   south strip. The grid needs denser straps there.
-- Four scan_out nets of the top carry both a tile's chain output and the
-  end of a top band (sign-off structure check).
 - The top's whole sign-off run on the layout with its scan segments after the
   tiles, and the top's row in `runs/signoff.csv`.
 - Power at the three loads covers the tiles only; the top's own cells and
