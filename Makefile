@@ -311,6 +311,15 @@ scan-shift-top: $(BUILD)/smx_tile/final/smx_tile.odb $(BUILD)/smx_top/final/smx_
 power-loads-tile: $(BUILD)/smx_tile/final/smx_tile.odb
 	$(POWER_LOADS)
 
+# The top's run simulates the routed top with the routed tile in every slot
+# and measures two of the tiles on the same activity.
+POWER_LOADS_TOP := env LIBS_TT='$(LIBS_TT)' RAM_LIB='$(RAM_LIB)' python3 scripts/power_loads_top.py
+POWER_TOP_WORK  := $(BUILD)/verif/power_loads_top
+
+power-loads-top: $(BUILD)/smx_tile/final/smx_tile.odb $(BUILD)/smx_tile/abstract/smx_tile_tt.lib \
+                 $(BUILD)/smx_top/final/smx_top.odb
+	$(POWER_LOADS_TOP) --work $(POWER_TOP_WORK)
+
 test-scan-shift: $(BUILD)/smx_tile/final/smx_tile.odb
 	@for fault in swap cut hold; do \
 	  python3 tests/cases/scan_shift/break_chain.py $(BUILD)/smx_tile/final/smx_tile.v smx_tile $$fault $(SCAN_CASES)/$$fault/smx_tile.v; \
@@ -322,7 +331,10 @@ test-scan-shift: $(BUILD)/smx_tile/final/smx_tile.odb
 test-power-loads: power-loads-tile
 	$(call expect_exit_1,$(POWER_LOADS) --work $(BUILD)/verif/power_swapped --vcd full=$(BUILD)/verif/power_loads/idle/idle.vcd --vcd idle=$(BUILD)/verif/power_loads/full/full.vcd --vcd decode=$(BUILD)/verif/power_loads/decode/decode.vcd)
 
-.PHONY: scan-shift-tile scan-shift-top power-loads-tile test-scan-shift test-power-loads
+test-power-loads-top: power-loads-top
+	$(call expect_exit_1,$(POWER_LOADS_TOP) --work $(POWER_TOP_WORK)_swapped --vcd full=$(POWER_TOP_WORK)/idle/idle.vcd --vcd idle=$(POWER_TOP_WORK)/full/full.vcd --vcd decode=$(POWER_TOP_WORK)/decode/decode.vcd)
+
+.PHONY: scan-shift-tile scan-shift-top power-loads-tile power-loads-top test-scan-shift test-power-loads test-power-loads-top
 
 # ----------------------------------------------------------------------------
 # Flat timing of the top with its tiles
@@ -355,7 +367,7 @@ signoff-tile: gds-tile abstract-tile
 signoff-top: gds-top signoff-tile
 	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS)
 
-own-targets: scan-shift-tile scan-shift-top power-loads-tile flat-timing check-floorplan-tile check-floorplan-top
+own-targets: scan-shift-tile scan-shift-top power-loads-tile power-loads-top flat-timing check-floorplan-tile check-floorplan-top
 	python3 scripts/xcheck_reset.py --work $(BUILD)/verif/xcheck
 	python3 scripts/gating_share.py $(BUILD)/smx_tile/synth/smx_tile.v
 	python3 scripts/gating_share.py $(BUILD)/smx_top/synth/smx_top.v --blackbox smx_tile
