@@ -31,20 +31,25 @@ top.TILE_ROUTING_LAYER := M6
 # Power grid
 # ----------------------------------------------------------------------------
 # Bumps of each rail stand at BUMP_PITCH, the two rails offset by half a
-# pitch in x and y. The M8 and M9 straps of a net repeat at a fifth of it,
-# so that every bump lies on a strap of its own net.
+# pitch in x and y. The M9 straps of a net repeat at a fifth of it, so that
+# every bump lies on a strap of its own net, and M8 at a tenth. M5 repeats at
+# 2.7 um so that no row end in a 10 um channel is more than one pitch from a
+# strap. M8 and M9 keep 1.1 um and 3.2 um apart, over the 1.0 um that wide
+# straps need.
 top.pdn.settings := MACRO_HALO BUMP_PITCH BUMP_PAD PDN_M5_WIDTH PDN_M5_PITCH PDN_M6_WIDTH PDN_M6_PITCH \
-                    PDN_M7_WIDTH PDN_M7_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH
+                    PDN_M7_WIDTH PDN_M7_PITCH PDN_M8_WIDTH PDN_M8_PITCH PDN_MESH_WIDTH PDN_MESH_PITCH
 
 top.BUMP_PITCH     := 50
 top.BUMP_PAD       := 16
 top.PDN_M5_WIDTH   := 0.12
-top.PDN_M5_PITCH   := 5.4
+top.PDN_M5_PITCH   := 2.7
 top.PDN_M6_WIDTH   := 0.288
 top.PDN_M6_PITCH   := 5.4
 top.PDN_M7_WIDTH   := 0.544
 top.PDN_M7_PITCH   := 10.8
-top.PDN_MESH_WIDTH := 1.6
+top.PDN_M8_WIDTH   := 1.4
+top.PDN_M8_PITCH   := 5
+top.PDN_MESH_WIDTH := 1.8
 top.PDN_MESH_PITCH := 10
 
 # ----------------------------------------------------------------------------
@@ -53,7 +58,10 @@ top.PDN_MESH_PITCH := 10
 top.place.settings := PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS \
                       PLACE_SETUP_MARGIN
 
-top.PLACE_DENSITY      := 0.60
+# The row statistics registers spread over 120 um at a density of 0.60, and
+# their paths missed by 40 ps on wire alone. At 0.80 the hub packed closer
+# but the RAM pins of column 2 no longer routed clean.
+top.PLACE_DENSITY      := 0.75
 top.SCAN_CHAINS        := 17
 top.PLACE_SETUP_MARGIN := 50
 top.SETUP_SLACK_MARGIN := 0

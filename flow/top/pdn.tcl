@@ -24,12 +24,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
-# Mesh straps are laid so that VDD lies at 5 um and VSS at 0 um modulo the
+# M9 straps are laid so that VDD lies at 5 um and VSS at 0 um modulo the
 # mesh pitch in die coordinates, which puts every bump on a strap of its net.
+# M8 carries no bump, so it repeats at half that pitch to spread the current
+# from each bump column to the east edge and the RAMs.
 set mesh_pitch $::env(PDN_MESH_PITCH)
 set mesh_width $::env(PDN_MESH_WIDTH)
+set m8_pitch   $::env(PDN_M8_PITCH)
+set m8_width   $::env(PDN_M8_WIDTH)
 proc mesh_offset {core_low pitch} {
-  set offset [expr {fmod($pitch / 2 - $core_low, $pitch)}]
+  set offset [expr {fmod(double($pitch) / 2 - $core_low, $pitch)}]
   return [expr {$offset < 0 ? $offset + $pitch : $offset}]
 }
 
@@ -40,11 +44,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -pitch $::env(PDN_M6_PITCH) -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M7_PITCH) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch \
-  -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -offset [expr {[mesh_offset $core_lly $mesh_pitch] - $mesh_width / 2}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
+  -spacing [expr {double($m8_pitch) / 2 - $m8_width}] \
+  -offset [expr {[mesh_offset $core_lly $m8_pitch] - $m8_width / 2}]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
-  -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -spacing [expr {double($mesh_pitch) / 2 - $mesh_width}] \
   -offset [expr {[mesh_offset $core_llx $mesh_pitch] - $mesh_width / 2}]
 
 # Cut pitches keep the stacked vias apart by the V6 and V8 spacing rules,
@@ -74,9 +78,13 @@ add_pdn_connect -grid tile -layers {M7 M8}
 # Score RAMs
 # ----------------------------------------------------------------------------
 # The RAM's supply pins are M4 rails under its M1 to M4 obstruction, so M5
-# straps over the macro pick them up.
+# straps over the macro pick them up. The core straps keep the halo only on
+# the pin side and the far side. Above and below the RAM they run to its
+# edge, because a halo there stopped them short of the first placed row,
+# whose rail was then fed from 25 um away (3.35% drop beside the notch).
+set ram_halo $::env(MACRO_HALO)
 define_pdn_grid -name ram -macro -cells fakeram7_64x256 -voltage_domains CORE -starts_with POWER \
-  -halo $::env(MACRO_HALO)
+  -halo [list $ram_halo 0 $ram_halo 0]
 add_pdn_stripe -grid ram -layer M5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) -offset 1.0
 add_pdn_connect -grid ram -layers {M4 M5}
 add_pdn_connect -grid ram -layers {M5 M6}
