@@ -27,12 +27,19 @@ top-03             route       +1.7        0           +5.1       none over full
                                                                   capacity
 top-04             final       +1.7        0           +5.1       n/a                  0      92,575
 top-05             final       +0.8        0           +8.3       n/a                  0      95,130
+top-06             place       +49.7       0           +34.2      n/a                  n/a    67,825
+top-06             cts         +11.2       0           +5.3       n/a                  n/a    82,671
+top-06             route       +6.6        0           +5.3       none over full       0      90,780
+                                                                  capacity
+top-06             final       +6.6        0           +5.3       n/a                  0      90,780
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
 two top-01 rows are the placement before and after scan_en got its own bound
-in the flow's constraints; the top-04 rows are the rebuild of record. Cell counts after synthesis include scan flops, clock
-and repair buffers, and hold buffers (2,413 in the tile, 23,335 in the top).
+in the flow's constraints. The top-06 rows are the top of record, with the
+reworked power grid and a placement density of 0.75. Cell counts after
+synthesis include scan flops, clock and repair buffers, and hold buffers
+(2,413 in the tile, 21,965 in the top of record top-06).
 
-The picture ``smx_top.png`` shows the top of record top-05, drawn from its
+The picture ``smx_top.png`` shows the top of record top-06, drawn from its
 final DEF at 1.4 um a pixel.
