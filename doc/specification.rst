@@ -688,6 +688,24 @@ smx_tile     0.8%
 smx_top      1.7%
 ============ ==============
 
+The top's straps are listed below. M9 repeats at 10 um for each rail, so that
+every bump lies on a strap of its own rail. M8 carries no bump and repeats at
+half that pitch, because the east RAM column lies beyond the last VDD bump
+column and draws its current across the mesh. M5 repeats at 2.7 um, so that
+no row end in a 10 um channel is more than one pitch from a strap. Over a
+RAM the top's M5 straps pick up the RAM's M4 rails at the same pitch.
+
+======= ============ ======== ===============
+Layer   Direction    Width    Pitch per rail
+======= ============ ======== ===============
+M1, M2  horizontal   0.018 um row rails
+M5      vertical     0.12 um  2.7 um
+M6      horizontal   0.288 um 5.4 um
+M7      vertical     0.544 um 10.8 um
+M8      horizontal   1.4 um   5 um
+M9      vertical     1.8 um   10 um
+======= ============ ======== ===============
+
 Standard-cell power is reported at TT, 0.7 V and 25 C from the testbench's
 activity for the full, idle and decode loads on one routed database. Idle with
 the clock running must be at most 15% of full load, and decode (one of eight
