@@ -32,6 +32,7 @@ top-06             cts         +11.2       0           +5.3       n/a           
 top-06             route       +6.6        0           +5.3       none over full       0      90,780
                                                                   capacity
 top-06             final       +6.6        0           +5.3       n/a                  0      90,780
+top-06             sign-off    +13.1       0           +3.0       n/a                  0      90,780
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The

@@ -101,3 +101,50 @@ adjusted capacity                           with free tracks)
 
 The floorplan check, the scan shift through all 17 chains and the stage
 gates pass on this top.
+
+Sign-off run
+============
+
+The top of this record went through a whole run of the sign-off command
+(``signoff run signoff/smx_top.toml -j 8 --record``, 2 h 40 min, most of it
+in drc), beside the tile's passing run of record tile-05. The static drop
+and the port budgets, slack and power lines read::
+
+  PASS  slack        36 of 36 items passed
+  PASS  power        4 of 4 items passed
+  FAIL  ir           2 of 3 items passed
+        fail pending/*: nothing fails under the pending row smx_top:ir: remove the row
+  FAIL  clocks       15 of 16 items passed
+        fail port_skew/func/SS/core_clk: 0.045932 ns (at most 0.04235), u_feeder.head_data[467]$_DFFE_PP_/CLK at 0.5413, mean 0.4954; 7 of 4753 port registers over
+  PASS  drc          3 of 3 items passed
+  FAIL  levels       0 of 1 items passed
+        fail smx_tile: no run of its own has judged this GDS; see 'signoff help levels'
+  FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row smx_top:record: remove the row
+  SIGNOFF FAIL smx_top (not signed off): 26 passed; failed: ir, clocks, levels, record
+
+The drop itself passed (VDD 1.13%, VSS 0.87%, at 225 bump points a rail),
+and the run wrote the top's figures to ``runs/signoff.csv`` (setup
++13.1 ps, hold +3.0 ps, 153.5 mW on the workload). The ir and record items
+failed only because their pending rows had to go, which they now have.
+
+The tile's GDS had been written again when the tile was rebuilt for this
+run. Its layout is the same, but the file carries new time stamps, so the
+tile's run of record tile-05 no longer matched it and levels failed. The
+tile's sign-off run was made again on that file (see below).
+
+Seven port registers of the feeder miss the port skew limit (5% of the
+period) by up to 3.6 ps: their clock arrives up to 45.9 ps after the mean of
+the 4,753 port registers (u_feeder.head_data[467] at 541.3 ps against
+495.4 ps). The flow's clock tree stage bounds the skew of the whole tree,
+not that of the port registers against their own mean. This stands open in
+``signoff/pending``.
+
+The tile's run on the rewritten GDS gave the same figures as record
+tile-05, and the top's levels check, run alone, then passed::
+
+  SIGNOFF PASS smx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  PASS  levels       1 of 1 items passed, 34 s
+
+The clocks item stands open, so the top is not signed off. No whole run of
+the top has been made since its pending rows changed.
