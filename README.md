@@ -77,11 +77,12 @@ their clock pins are never gated; with them the ratios would be 24.5% and
   against their own mean.
 - The top has no SIGNOFF PASS. Once the skew is mended, a whole run must be
   made again; the last one took 2 h 40 min, most of it in drc.
-- `make signoff` from a clean checkout: a clone of commit `c4af4ae` ran
-  `.ci/run` (ci: PASS in 47 minutes, with the same top DEF byte for byte),
-  then the tile's sign-off run (SIGNOFF PASS) and the own targets. Its top
-  run was stopped to leave the machine to the run of record, which was made
-  on the same DEF.
+- `make signoff` from a clean checkout: a clone of commit `5fb4929` ran
+  `.ci/run` (ci: PASS in 47 minutes, with the same top DEF byte for byte)
+  and built both GDS files. After a pull of documents only (`c4af4ae`) it
+  ran the tile's sign-off run (SIGNOFF PASS) and every own target (all
+  passed). Its top run was stopped to leave the machine to the run of
+  record, which was made on the same DEF.
 - The GDS files carry time stamps, so a rebuilt tile needs its own sign-off
   run again before the top's levels check passes.
 - The top's own cells are 53,175 against a plan of 28,000 and its routed
