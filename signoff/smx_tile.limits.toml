@@ -22,3 +22,9 @@ uncertainty_ns = [0.008, 0.025]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline at RTL freeze: 69.444 x 98.28 um, the synthesized area at 68%
+# utilization after growth from scan, clock tree and repair.
+[[goal]]
+figure = "die_area_um2"
+max = 6825

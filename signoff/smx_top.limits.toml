@@ -66,3 +66,10 @@ macro_mw.fakeram7_64x256 = 2.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 64
+
+# Outline at RTL freeze: a 522.72 um square bounding box with its
+# north-east quarter cut out, derived from the synthesized tile and RAM
+# sizes with tiles at 68% utilization and channels of at most 12 um.
+[[goal]]
+figure = "die_area_um2"
+max = 273240
