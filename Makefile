@@ -137,9 +137,15 @@ endef
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
+# Files of the level's own folder that a stage script sources count among
+# its inputs.
+# $(1) level, $(2) stage
+stage_sources = $(shell sed -n 's|^source \(flow/$(1)/[a-z_]*\.tcl\)$$|\1|p' flow/$(1)/$(2).tcl)
+
 # $(1) level, $(2) stage, $(3) input database or netlist
 define layout_rules
-$(BUILD)/$($(1).design)/$(2)/inputs.sha256: $(3) flow/$(1)/$(2).tcl $(FLOW_COMMON) $($(1).sdc) $(call $(1).macro_libs,SS) FORCE
+$(BUILD)/$($(1).design)/$(2)/inputs.sha256: $(3) flow/$(1)/$(2).tcl $(call stage_sources,$(1),$(2)) $(FLOW_COMMON) \
+                                            $($(1).sdc) $(call $(1).macro_libs,SS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(call layout_env,$(1),SS) $$(call stage_env,$(1),$(2)))
 
 $(BUILD)/$($(1).design)/$(2)/$($(1).design).odb: $(BUILD)/$($(1).design)/$(2)/inputs.sha256
