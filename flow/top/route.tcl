@@ -43,7 +43,7 @@ check_top_chains $::env(SCAN_CHAINS) $stage_dir/scan_chains.rpt
 detailed_route \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $stage_dir/drc.rpt
+  -output_drc $stage_dir/drc_first_pass.rpt
 
 # Repair on extracted wires, with the routes mended around each change.
 run_hook routed
@@ -52,6 +52,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_top_chains $::env(SCAN_CHAINS) $stage_dir/scan_chains.rpt
+
+# The repair after routing routes again, so the markers that the stage gate
+# reads are those of the finished wiring, not of the first pass.
+drt::check_drc -output_file $stage_dir/drc.rpt
 
 # ----------------------------------------------------------------------------
 # Reports
