@@ -103,6 +103,10 @@ proc report_top_clocks {report_file} {
 
     lappend lines "corner $scene"
     lappend lines [format "  top registers, mean arrival %7.1f ps" $registers]
+    set limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+    lassign [port_skew core_clk $scene $limit] mean worst worst_name over count
+    lappend lines [format "  port registers %d, worst offset %.1f ps (%s), %d over %.2f ps" \
+      $count $worst $worst_name $over $limit]
     lappend lines [format "  %-18s %9s %9s %9s %9s" tile pin view flat "to mean"]
     foreach tile $tiles {
       set pin     [get_pins [$tile getName]/clk]
@@ -132,4 +136,70 @@ proc report_top_clocks {report_file} {
   set channel [open $report_file w]
   puts $channel [join $lines \n]
   close $channel
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Registers that capture from an input port or launch to an output port of
+# the clock, as the port skew limit counts them.
+proc port_registers {clock} {
+  set found {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]] && ![string match *_rst_n [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach cell [get_fanout -from $inputs -endpoints_only -only_cells] {
+    dict set found [get_full_name $cell] 1
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach cell [get_fanin -to $outputs -startpoints_only -only_cells] {
+    dict set found [get_full_name $cell] 1
+  }
+  set registers {}
+  foreach name [dict keys $found] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin ne "" && [lsearch [get_property $pin clocks] [get_clocks $clock]] >= 0} {
+      lappend registers $name
+    }
+  }
+  return $registers
+}
+
+# Spread of the port registers' arrivals around the mean of all the clock's
+# registers at one corner: the worst offset, its register and the count over
+# the limit.
+proc port_skew {clock scene limit} {
+  set mean [mean_clock_arrival $clock $scene]
+  set worst 0.0
+  set worst_name ""
+  set over 0
+  set names [port_registers $clock]
+  foreach name $names {
+    set time [rise_arrival [get_pins $name/CLK] $scene]
+    if {$time eq ""} {
+      continue
+    }
+    set offset [expr {abs($time - $mean)}]
+    if {$offset > $limit} {
+      incr over
+    }
+    if {$offset > $worst} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  return [list $mean $worst $worst_name $over [llength $names]]
 }

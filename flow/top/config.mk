@@ -72,14 +72,19 @@ top.SETUP_SLACK_MARGIN := 0
 # RAM_CLOCK_LEAD is how far each RAM's clock runs ahead of the registers that
 # drive it, at SS and FF. RAM_TAP_DELAY is the guessed delay of a tap at SS
 # and FF, by which the nets are ranked; the best RAM_TAP_TRIES are timed.
-top.cts.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
+top.cts.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
                     CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW RAM_CLOCK_LEAD RAM_TAP_BUFFER \
                     RAM_TAP_DELAY RAM_TAP_REACH RAM_TAP_TRIES SCAN_CHAINS SETUP_SLACK_MARGIN \
-                    HOLD_SLACK_MARGIN HOLD_DONT_USE TIMING_CORNERS
+                    HOLD_SLACK_MARGIN HOLD_DONT_USE HOLD_CELLS TIMING_CORNERS
 
+# Trunks, the clock nets that reach no register or macro pin, run on M6 and
+# M7, whose resistance is about 60% of M5's. The builder prices them there,
+# and the router keeps them there.
 top.CTS_WIRE_LAYER       := M5
-top.CTS_ROOT_BUFFER      := BUFx12_ASAP7_75t_L
-top.CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+top.MIN_CLOCK_ROUTING_LAYER := M6
+top.CTS_ROOT_BUFFER      := BUFx24_ASAP7_75t_L
+top.CTS_BUFFERS          := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+                            BUFx24_ASAP7_75t_L
 top.CTS_CLUSTER_SIZE     := 20
 top.CTS_CLUSTER_DIAMETER := 20
 top.CTS_MAX_SKEW         := 40
@@ -90,6 +95,10 @@ top.RAM_TAP_TRIES        := 6
 top.RAM_TAP_REACH        := 40
 top.HOLD_SLACK_MARGIN    := 5
 top.HOLD_DONT_USE        := *_ASAP7_75t_SL
+# Hold repair may take the kit's delay cells, which the platform bars with the
+# other weak cells. At FF one HB4xp67 gives about 35 ps, as much as three
+# BUFx2 in the area of one BUFx4.
+top.HOLD_CELLS           := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 top.CLOCK_TREE_BUILT     := 1
 top.TIMING_CORNERS       := SS FF
 
@@ -97,10 +106,9 @@ top.TIMING_CORNERS       := SS FF
 # Routing
 # ----------------------------------------------------------------------------
 top.route.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
-                      CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DONT_USE SCAN_CHAINS \
-                      CLOCK_TREE_BUILT TIMING_CORNERS
+                      CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DONT_USE HOLD_CELLS \
+                      SCAN_CHAINS CLOCK_TREE_BUILT TIMING_CORNERS
 
-top.MIN_CLOCK_ROUTING_LAYER := M4
 top.ROUTING_ADJUSTMENT      := 0.25
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,8 @@ source flow/top/clock_report.tcl
 
 set block [ord::get_db_block]
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 run_hook cts
@@ -185,6 +186,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # Hold buffers are kept off SLVT, which would spend the cell share that the
 # specification allows it (35%) on delay that nobody wants.
 set_dont_use $::env(HOLD_DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_DONT_USE)
 set_dont_use $::env(DONT_USE_CELLS)

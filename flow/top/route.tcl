@@ -27,6 +27,7 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
 
 set_dont_use $::env(HOLD_DONT_USE)
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_use $::env(HOLD_DONT_USE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -46,7 +47,9 @@ detailed_route \
   -output_drc $stage_dir/drc_first_pass.rpt
 
 # Repair on extracted wires, with the routes mended around each change.
+unset_dont_use $::env(HOLD_CELLS)
 run_hook routed
+set_dont_use $::env(DONT_USE_CELLS)
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -4,9 +4,9 @@
 # ============================================================================
 
 # Repair may size a chain's inverters to clock inverters (CKINVDC), so these
-# count as inverters too.
+# count as inverters too, and hold repair puts delay cells (HB) into chains.
 proc repeater_kind {master} {
-  if {[string match BUF* $master]} {
+  if {[string match BUF* $master] || [string match HB* $master]} {
     return buffer
   }
   if {[string match INV* $master] || [string match CKINV* $master]} {
