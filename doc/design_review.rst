@@ -9,7 +9,10 @@ Findings
 
 The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R13 come from the first review and rows S1 to S4 from a
-second review of the same plan. Each finding, its fix in the plan and the test
+second review of the same plan. Rows C1 to C11 come from a review of the
+revised clock plan, which saw only the requirements and the specification's
+clocking, floorplan and power sections. Where such a row names a section that
+the review did not see, the fix column says where the plan covers it. Each finding, its fix in the plan and the test
 or run that covers it are listed below. The fixes are part of the Louny-SMX
 specification.
 
@@ -154,6 +157,102 @@ specification.
        copy. Software waits for 0 before the first block of a sequence.
      - model test test_status_until_core_copy, testbench run test=commits
        (STATUS polling)
+   * - C1
+     - The clock gating section looked empty, and an enable launched at the
+       top reaches a tile's entry gate, which is clocked about 200 ps ahead
+       of the tile's registers, with about 585 ps instead of 820 ps.
+     - serious
+     - No change. Gating is defined in the specification's section on clock
+       gating (two levels, each enable from a register one cycle ahead,
+       forced open in reset). The enable of each tile's entry gate comes
+       from the tile's own control, clocked from the ungated branch.
+     - sign-off slack (gating checks at SS and FF), gating_share.py, power
+       at the three loads
+   * - C2
+     - Reset was not planned beyond the pin. A closed gate would keep its
+       registers from a synchronous reset, and unequal reset pipelines could
+       let the score port accept data while a tile is still in reset.
+     - serious
+     - No change. The section on resets gives one two-flop synchronizer per
+       domain, a registered reset to every tile with one more stage in the
+       tile, gates forced open in reset and the effect of each reset alone.
+     - xcheck_reset.py (four-state run), testbench runs with each reset
+       alone in mid-traffic
+   * - C3
+     - No budget joins the tree's limits with the 5% derates across the tile
+       boundary. Within the stated limits a tile register and a channel
+       register could lie about 112 ps apart, and hold at FF would need
+       about 140 ps of delay on a few microns of wire.
+     - serious
+     - Paths between a tile and the top are timed flat with the tile's own
+       wires at SS and FF, and each tile pin plus its view latency must lie
+       within 30 ps of the top's mean. A branch shared by each tile pin and
+       its channel registers was not built.
+     - flat_timing.py at SS and FF, tile pins against the mean in the clock
+       report of each stage
+   * - C4
+     - South-edge registers reach the mean through buffers that pad out the
+       tree, the west-edge registers through wire. Cells speed up more than
+       wire from SS to FF, so the two groups could end about 50 ps apart at
+       FF and break the port register limit.
+     - serious
+     - The port register limit is stated at every corner, and the tree is
+       judged at SS and FF after each stage.
+     - sign-off clocks check (port skew at SS and FF), clock report of each
+       stage
+   * - C5
+     - Shift mode had no constraints or chain rules, and a chain hop from a
+       tile into the top needs hold repair at FF.
+     - serious
+     - No change. The section on scan gives 17 chains, chain 16 with the
+       ring_clk flops alone, and the mode shift. The flow leaves scan_en
+       free so that every hop gets hold repair.
+     - sign-off slack in mode shift, scan_shift.py through every chain
+   * - C6
+     - The RAM clock lead was loose at FF, and the write paths lose the lead
+       at SS.
+     - minor
+     - The lead is stated as a range at SS and FF, and hold cells at the
+       RAM inputs make up the rest at FF. Write paths are timed with the
+       lead like any other path.
+     - sign-off hold at SS and FF at the RAM pins, RAM leads in the clock
+       report
+   * - C7
+     - The mean arrival from which the port budgets count was not defined.
+     - minor
+     - The plan defines it as the sign-off command takes it: every register
+       but macros and clock gates, midway between early and late, at each
+       corner alone.
+     - sign-off clocks and sdc checks
+   * - C8
+     - The tile pins of tiles 6 and 7 lie about 500 um from the clock pin,
+       so they could set the top's latency.
+     - minor
+     - No change. In the routed top of record top-07, tile 6's pin plus
+       its view latency lies 13 ps (SS) and 18 ps (FF) after the mean, the
+       farthest of the eight.
+     - clock report of each stage (tile pins at SS and FF)
+   * - C9
+     - Over a tile only M7 is free for the trunks, and trunks beside the
+       score and relayout buses see crosstalk, which the extraction of the
+       top does not take from the tiles' wires.
+     - minor
+     - Not changed. The sign-off timing has no crosstalk analysis, and the
+       5% derates stand in for it. This is listed as open.
+     - none
+   * - C10
+     - No clock slew limit or routing rule was given.
+     - minor
+     - The plan states the leaf slew aim (37.5 ps at SS), the limit of
+       60 ps at typical and the root nets' double spacing.
+     - sign-off clocks check (clock slew at typical)
+   * - C11
+     - Nothing constrains the crossing between ring_clk and core_clk.
+     - minor
+     - No change. The section on the configuration handshake defines the
+       crossing, and the constraints bound it by a maximum delay with a
+       written reason.
+     - sign-off crossings, constrained and exceptions checks
 
 Checked and found sound
 =======================
@@ -166,3 +265,9 @@ per 64 cycles, the 2,052 south pins fit in about 98 um of M5, the one-cycle
 paths at SS (compare-select about 450 ps, RAM read into the tile about
 500 ps) close, the scan chains shift at 100 MHz, and the cell counts fit the
 sign-off command.
+
+The review of the clock plan found sound: the tiles stay balanced against the
+top's mean at FF for any ratio of SS to FF latency between 1.32 and 1.92, the
+RAM lead of 60 ps at SS covers the RAMs' 50 ps hold and the 8 ps hold
+uncertainty, the port setup budgets leave room for registers beside the pins,
+the notch blocks no clock route, and the tile entry gates suit the idle load.

@@ -572,15 +572,51 @@ Clocks
 
 ``core_clk`` runs at 1.18 GHz (847 ps) and ``ring_clk`` at 100 MHz (10 ns).
 They are asynchronous to each other, and the only crossing is the handshake
-of section 8 with its need flag. ``core_clk`` enters at the middle of the
-south edge. The top's tree climbs to the centre of the L and branches to the
-eight tile clock pins and to the top's register groups. Each tile has its own
-tree with an insertion delay target of 150 ps, and the top balances its own
-registers against the tile pins plus that delay. The RAM clock pins are hung
-on the tree about 60 ps ahead of the registers that drive their inputs. This
-meets the RAMs' 50 ps hold time with few buffers and gives the read data the
-same time back. ``ring_clk`` reaches only the ring node and its side of the
-crossing.
+of section 8 with its need flag. ``ring_clk`` reaches only the ring node and
+its side of the crossing.
+
+``core_clk`` enters at the middle of the south edge. One balanced tree drives
+every register and clock gate of the top and the eight tile clock pins. Its
+trunks, the nets that reach no register or macro pin, run on M6 and M7 from a
+BUFx24 root, because these layers have about 60% of the resistance of M5.
+Leaf buffers drive at most 20 pins within 20 um, and the tree is built to a
+skew limit of 40 ps.
+
+Each tile has its own tree behind its entry gate. The tile's timing view
+gives its insertion delay as the latency of its clock pin, about 200 ps at SS
+and 120 ps at FF. The top's tree reaches each tile pin earlier by that delay,
+so the tiles' registers and the top's share one mean arrival. The tile does
+not set the top's latency. The tree is balanced to the top's farthest
+registers, the distribution stages of tiles 6 and 7 and the output registers
+on the west edge, which lie about 540 um from the clock pin by Manhattan
+distance. A faster tile tree would only move the tile pins later.
+
+The mean arrival of a clock is taken over all its registers except macros
+and clock gates, each register at the midpoint of its early and late arrival,
+at each corner alone. The port budgets count from the register nearest that
+mean. The port registers, which capture from an input port or launch to an
+output port, are leaves of the same tree. At every corner they must lie
+within 5% of the period (42.35 ps) of the mean. Paths between a tile and the
+top are single-clock paths and are timed flat, with the tile's own wires, at
+SS and FF. The leaves aim at a clock slew of 37.5 ps at SS, under the limit of
+60 ps at typical, and the root nets are routed at double spacing. The tree's
+targets are given in the next table.
+
+=========================================== ====================== ==================
+Figure                                      SS                     FF
+=========================================== ====================== ==================
+mean arrival at the top's registers         at most 450 ps         at most 280 ps
+port registers from that mean               at most 42.35 ps       at most 42.35 ps
+tile pin plus view latency, from that mean  within +/-30 ps        within +/-30 ps
+RAM clock ahead of its driving registers    20 to 65 ps            10 to 40 ps
+=========================================== ====================== ==================
+
+The RAM clock pins are taken off the tree while it is built and then tapped
+from it, each through a buffer beside the pin, about 60 ps ahead of the
+registers that drive their inputs. A tap can only join the tree where a net
+runs near the RAM, so the lead varies from RAM to RAM, and at FF the rest of
+the RAMs' 50 ps hold time is met by hold cells at their inputs. The read data
+gets the lead back.
 
 Clock gating
 ------------
