@@ -62,7 +62,12 @@ def main():
     if missing:
         sys.exit("no layout for cells: " + " ".join(sorted(missing)))
 
-    layout.write(args.output)
+    # Zero time stamps, so that a rebuild from the same inputs is identical
+    # and the top's sign-off still matches the tile's GDS.
+    saving = db.SaveLayoutOptions()
+    saving.format = "GDS2"
+    saving.gds2_write_timestamps = False
+    layout.write(args.output, saving)
 
 
 if __name__ == "__main__":

@@ -83,8 +83,10 @@ their clock pins are never gated; with them the ratios would be 24.5% and
   ran the tile's sign-off run (SIGNOFF PASS) and every own target (all
   passed). Its top run was stopped to leave the machine to the run of
   record, which was made on the same DEF.
-- The GDS files carry time stamps, so a rebuilt tile needs its own sign-off
-  run again before the top's levels check passes.
+- The GDS files are written without time stamps (record gds-reproducible),
+  so a rebuild from the same layout gives the same file. The tile's sign-off
+  run must be made once more on its first GDS so written before the top's
+  levels check can pass.
 - The top's own cells are 53,175 against a plan of 28,000 and its routed
   cells 90,780, for the causes given above. The tile is 28,578 against
   36,000 at the largest accepted LANES.
