@@ -35,23 +35,25 @@ which updates the running sum and emits one statistics word per valid row.
 Valid rows and the sequence start are set through registers on a
 daisy-chained ring.
 
-The units are listed in the table below. Cell counts are first estimates at
-LANES = 8 and are replaced by the first synthesis.
+The units are listed in the table below, with the cells planned for each at
+LANES = 8 and the flops that synthesis kept in each (records tile-01 and
+top-06). Both levels are synthesized flat, so cells are measured by level,
+as section 1.2 gives them.
 
-======================= ===== =========================================================== ==============
-Unit                    Level Function                                                    Cells
-======================= ===== =========================================================== ==============
-``smx_feeder``          top   two-entry input buffer, lane unscrambling, distribution     12,000
-``smx_buffer_ctrl``     top   ping-pong state, RAM write and read sequencing, read select 2,000
-``smx_row_stats``       top   m and l of 64 rows, maximum pass and sum pass               9,000
-``smx_relayout``        top   byte permutation, register slices, west output register     3,000
-``smx_ring_node``       top   ring flits and registers, with ``smx_config_cdc``           1,000
-``smx_tile_ctrl``       tile  slice configuration, gate enables, read sequencing          500
-``smx_row_max``         tile  word maximum tree and running compare-select per row        1,500
-``smx_exp_lane``        tile  subtract, log2e multiply, exp2, E4M3 rounding (x LANES)     3,600 each
-``smx_row_sum``         tile  exact sum of a row's E4M3 values                            800
-tile boundary registers tile  words in, maxima and sums out, m' and a in, bytes out       3,000
-======================= ===== =========================================================== ==============
+======================= ===== =========================================================== ============ =========
+Unit                    Level Function                                                    Cells (plan) Flops
+======================= ===== =========================================================== ============ =========
+``smx_feeder``          top   two-entry input buffer, lane unscrambling, distribution     12,000       10,810
+``smx_buffer_ctrl``     top   ping-pong state, RAM write and read sequencing, read select 2,000        637
+``smx_row_stats``       top   m and l of 64 rows, maximum pass and sum pass               9,000        7,285
+``smx_relayout``        top   byte permutation, register slices, west output register     3,000        2,076
+``smx_ring_node``       top   ring flits and registers, with ``smx_config_cdc``           1,000        303
+``smx_tile_ctrl``       tile  slice configuration, gate enables, read sequencing          500          29
+``smx_row_max``         tile  word maximum tree and running compare-select per row        1,500        146
+``smx_exp_lane``        tile  subtract, log2e multiply, exp2, E4M3 rounding (x LANES)     3,600 each   202 each
+``smx_row_sum``         tile  exact sum of a row's E4M3 values                            800          36
+tile boundary registers tile  words in, maxima and sums out, m' and a in, bytes out       3,000        1,410
+======================= ===== =========================================================== ============ =========
 
 The wrappers ``smx_score_ram``, ``smx_clock_gate``, ``smx_sync`` and
 ``smx_reset_sync`` hold the only instantiated kit cells and macros.
@@ -75,6 +77,46 @@ Constant            Definition                   LANES = 8  LANES = 4
 ``TILE_SM_LATENCY`` TILE_P_LATENCY + 2           11         12
 ``A_LATENCY``       12 + WORD_CYCLES             13         14
 =================== ============================ ========== ==========
+
+Cell counts
+-----------
+
+The cells of each level at LANES = 8 are compared with the plan in the next
+table. The synthesized counts come from records tile-01 and top-04, and the
+top of record top-06 synthesizes to the same count. The routed counts come
+from records tile-03 and top-06. The top's counts include its 24 macros
+(16 RAMs and 8 tiles).
+
+============ ======== ============ ========
+Level        Plan     Synthesized  Routed
+============ ======== ============ ========
+``smx_tile`` 36,000   28,578       33,593
+``smx_top``  28,000   53,175       90,780
+============ ======== ============ ========
+
+The tile is 21% under its plan, because the plan overestimated the exponent
+lanes. A synthesis that keeps the hierarchy gives a lane about 3,300 cells
+against the 3,600 planned, and flat synthesis shares logic between the lane
+stages, which brings a lane to about 3,000 (record tile-01).
+
+The top is nearly twice its plan. The plan counted about 14,000 flops, and
+synthesis keeps 21,117. The feeder alone holds 10,810 of them, 4,096 in its
+two-entry input buffer and 6,144 in the distribution stages to the tiles,
+and the row statistics hold 7,285, of which 4,032 keep m and l. The kit's
+scan flop has only an inverted output, so about 10,500 more cells are
+inverters, one behind each flop of the feeder's pipeline. Another 3,112
+cells are clock gates. The figures of this paragraph come from the
+synthesized netlist of record top-06.
+
+The top's count is 2,825 cells (5.0%) below its sign-off limit of 56,000
+synthesized cells. Any later RTL change at the top must be weighed against
+this margin, and a flop added to the feeder costs at least two cells.
+
+Layout adds the clock trees, repair buffers and hold buffers. The tile
+gains 2,413 hold buffers (record tile-02) and the top 21,965 (record
+top-06). Most of the top's stand on the score inputs and the feeder's
+distribution stages, where the top's clock insertion meets a minimum input
+delay of 0.
 
 Ports
 =====
@@ -621,25 +663,39 @@ Floorplan
 
 The outline is a square bounding box with its north-east quarter cut out for
 the load-store unit, which leaves an L. The notch has placement and routing
-blockages on every layer and no power grid. The sizes in this section are a
-first estimate and are replaced by figures from synthesis.
+blockages on every layer and no power grid. The sizes of this section were
+planned before synthesis, and the measured ones now stand beside them. The
+outline is derived from the synthesized areas in section 14.
 
 Sizes
 -----
 
-The sizes are derived in the next table.
+The planned and measured sizes are compared in the next table. The measured
+outline comes from the floorplan report of record top-06.
 
-=================================================== ==========================================
-Item                                                Estimate
-=================================================== ==========================================
-tile: 36,000 cells x 0.11 um2 x 1.2 growth / 0.68   7,000 um2 (about 70 x 100 um)
-score buffer                                        33.25 x 46.8 um, two stacked, 33.25 x 93.6 um
-cluster: tile, 12 um channel, RAM column            about 115 x 100 um
-south strip and horizontal channel                  12 um and 38 um high, full width
-south arm height: 12 + 38 + 100 + 12 + 100          262 um, rounded to 265 um
-bounding box                                        about 530 x 530 um, notch 265 x 265 um
-top cells: about 30,000, 14,000 of them flops       6,500 um2
-=================================================== ==========================================
+======================== ================================ ================================= =========
+Item                     Plan                             Measured                          Run
+======================== ================================ ================================= =========
+tile cells               36,000, 3,960 um2                28,578, 3,661 um2                 tile-01
+tile outline             7,000 um2, about 70 x 100 um     6,825 um2, 69.444 x 98.28 um      tile-02
+score buffer column      33.25 x 93.6 um, two stacked     33.25 x 93.6 um, two stacked      kit macro
+channel between macros   12 um                            11.8 um set, widest 11.93 um      top-06
+cluster                  about 115 x 100 um               114.49 x 98.28 um                 top-06
+south strip, channel     12 um and 38 um high             12 um and 38 um high              top-06
+south arm height         262 um, rounded to 265 um        260.52 um                         top-06
+bounding box             about 530 x 530 um               522.72 x 522.72 um                top-06
+notch                    265 x 265 um                     261.36 x 261.36 um                top-06
+top cells, synthesized   30,000, 14,000 flops, 6,500 um2  53,175, 21,117 flops, 9,278 um2   top-04
+======================== ================================ ================================= =========
+
+The plan sized the tile as 36,000 cells of about 0.11 um2, with 20% growth
+to routing and 68% final utilization. The tile synthesized smaller, for the
+reason given in section 1.2, and its outline follows from its area by the
+same rule. The south arm's height is the margin, the strip, the channel and
+two stacked clusters with the gap between them, so the smaller tile shrinks
+the box from about 530 um to 522.72 um. The top's own cells take 43% more
+area than planned, for the causes given in section 1.2. They still fit the
+L, because the arm's height, not the top's cells, sets the box.
 
 Arrangement
 -----------
