@@ -385,10 +385,16 @@ signoff: signoff-top own-targets
 # project's own checks against their bad inputs, the sign-off function checks,
 # the flow of both levels as far as each goes, the early sign-off run on each
 # placed level, the gates on every stage report and the equivalence proof.
-CI_DIR       := $(BUILD)/ci
-SIGNOFF_JOBS := 8
-TILE_CI_STAGES := place cts route final
-TOP_CI_STAGES  := place cts route final
+#
+# These run in three lanes side by side, each one job at a time: the flow and
+# the equivalence proofs on THREADS threads, the sign-off runs on
+# CI_SIGNOFF_JOBS jobs, and the single-threaded checks. Together they stay
+# within the machine's 15 cores.
+CI_DIR          := $(BUILD)/ci
+SIGNOFF_JOBS    := 8
+CI_SIGNOFF_JOBS := 6
+TILE_CI_STAGES  := place cts route final
+TOP_CI_STAGES   := place cts route final
 
 test-model:
 	python3 -m unittest discover -s model/tests
@@ -420,11 +426,43 @@ flow-gates: $(foreach stage,$(TILE_CI_STAGES),$(stage)-tile) $(foreach stage,$(T
 	python3 scripts/gating_share.py $(BUILD)/smx_top/synth/smx_top.v --blackbox smx_tile
 	python3 scripts/vt_mix.py $(BUILD)/smx_top/$(lastword $(TOP_CI_STAGES))/smx_top.def
 
-early: place-tile place-top
+early-tile: place-tile
 	signoff run signoff/smx_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/smx_tile/place/smx_tile.def --out $(CI_DIR)/early-tile
+
+early-top: place-top
 	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/smx_top/place/smx_top.def --out $(CI_DIR)/early-top
 
-ci: test-model test-own-checks function flow-gates check-floorplan-tile check-floorplan-top early equiv-final-tile equiv-final-top
+early: early-tile early-top
+
+# Lanes
+ci-flow: equiv-final-tile equiv-final-top
+ci-signoff: function early-tile early-top
+ci-checks: test-model test-own-checks check-floorplan-tile check-floorplan-top flow-gates
+
+# Each lane is chained in order, so that no two jobs of one lane overlap and
+# the threads stay pinned. The tile's abstract goes before its final stage,
+# because the top's synthesis waits for it.
+ifdef CI_LANES
+$(BUILD)/smx_tile/final/inputs.sha256: | $(BUILD)/smx_tile/abstract/smx_tile.lef
+$(BUILD)/smx_top/synth/inputs.sha256: | $(BUILD)/smx_tile/final/smx_tile.odb
+equiv-final-tile: | equiv-final-top
+
+early-tile: | function
+early-top: | early-tile
+
+test-check-floorplan: | test-model
+test-own-checks: | test-model
+check-floorplan-tile: | test-own-checks
+check-floorplan-top: | check-floorplan-tile
+flow-gates: | check-floorplan-top
+endif
+
+# One make runs all three lanes, so that no target is built twice. Output is
+# grouped by target, so a failure's lines stay together, and every line is
+# stamped with the time at which it was printed.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target CI_LANES=1 SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) \
+	  ci-flow ci-signoff ci-checks 2>&1 | while IFS= read -r line || [ -n "$$line" ]; do printf '%(%H:%M:%S)T %s\n' -1 "$$line"; done
 	@echo "ci: PASS"
 
-.PHONY: test-model test-own-checks function flow-gates early ci
+.PHONY: test-model test-own-checks function flow-gates early-tile early-top early ci ci-flow ci-signoff ci-checks
