@@ -55,7 +55,11 @@ if {$sdc_mode eq "func"} {
 # ----------------------------------------------------------------------------
 # Boundary drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written with ideal drivers, because a driving cell on the
+# clock port would be counted into every arc of the model.
+if {![info exists ::env(SDC_IDEAL_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10.0 [all_inputs]
 set_load 10.0 [all_outputs]
 
