@@ -356,6 +356,63 @@ test-flat-timing: $(BUILD)/smx_top/final/smx_top.odb $(BUILD)/smx_tile/final/smx
 .PHONY: flat-timing test-flat-timing
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Every view comes from the final database of its level. The timing model
+# and SPEF of each corner are written in a session that loads that corner
+# alone, from the functional constraints with ideal drivers. Each mode's
+# constraints are written back as read on that database, and the GDS is the
+# level's merged one.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS FF
+VIEW_MODES   := func shift
+
+view_stem  = $(VIEWS)/$($(1).design)/$($(1).design)
+view_files = $(addprefix $(call view_stem,$(1)),.lef .v .phys.v .gds _ss.lib _ff.lib _ss.spef _ff.spef \
+               $(foreach mode,$(VIEW_MODES),.$(mode).sdc)) \
+             $(if $(filter top,$(1)),$(VIEWS)/smx_top/clock_ss.rpt $(VIEWS)/smx_top/clock_ff.rpt)
+
+# $(1) level, $(2) corner
+views_run = env $(call layout_env,$(1),$(2)) $(call stage_env,$(1),views) \
+              SDC_FILE=constraints/$($(1).design).func.sdc SDC_IDEAL_DRIVERS=1 \
+              INPUT=$(BUILD)/$($(1).design)/final/$($(1).design).odb STAGE_DIR=$(VIEWS)/$($(1).design) \
+              $(call layout_run,flow/views/$(1).tcl,$(VIEWS)/$($(1).design))
+
+# $(1) level, $(2) mode
+mode_sdc_run = env $(call layout_env,$(1),SS) $(call stage_env,$(1),views) \
+                 SDC_FILE=constraints/$($(1).design).$(2).sdc VIEW_MODE=$(2) \
+                 INPUT=$(BUILD)/$($(1).design)/final/$($(1).design).odb STAGE_DIR=$(VIEWS)/$($(1).design) \
+                 $(call layout_run,flow/views/mode_sdc.tcl,$(VIEWS)/$($(1).design))
+
+# $(1) level
+define views_rules
+$(VIEWS)/$($(1).design)/inputs.sha256: $(BUILD)/$($(1).design)/final/$($(1).design).odb \
+                                       flow/views/$(1).tcl flow/views/common.tcl flow/views/mode_sdc.tcl $(FLOW_COMMON) \
+                                       $(if $(filter top,$(1)),flow/top/clock_report.tcl) \
+                                       $(wildcard constraints/$($(1).design)*.sdc) \
+                                       $(call $(1).macro_libs,SS) $(call $(1).macro_libs,FF) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(call layout_env,$(1),SS) $$(call stage_env,$(1),views))
+
+$(filter-out %.gds,$(call view_files,$(1))) &: $(VIEWS)/$($(1).design)/inputs.sha256
+	$$(call timed_run,views-$(1),$$(@D),\
+	  $(foreach corner,$(VIEW_CORNERS),$$(call views_run,$(1),$(corner)) &&) \
+	  $(foreach mode,$(VIEW_MODES),$$(call mode_sdc_run,$(1),$(mode)) &&) true)
+
+$(call view_stem,$(1)).gds: $(BUILD)/$($(1).design)/final/$($(1).design).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+views-$(1): $(call view_files,$(1))
+.PHONY: views-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+
+views: $(foreach level,$(LEVELS),views-$(level))
+
+.PHONY: views
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # make signoff rebuilds both levels to GDS, runs the sign-off command on the

@@ -84,3 +84,8 @@ tile.final.settings := CLOCK_TREE_BUILT TIMING_CORNERS
 tile.abstract.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TREE_BUILT ABSTRACT_PARASITICS
 
 tile.ABSTRACT_PARASITICS := extract
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+tile.views.settings := CLOCK_TREE_BUILT

@@ -107,3 +107,8 @@ top.ROUTING_ADJUSTMENT      := 0.25
 # Hand-off and timing by mode
 # ----------------------------------------------------------------------------
 top.final.settings := CLOCK_TREE_BUILT TIMING_CORNERS
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+top.views.settings := CLOCK_TREE_BUILT
