@@ -410,7 +410,29 @@ $(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
 
 views: $(foreach level,$(LEVELS),views-$(level))
 
-.PHONY: views
+# The read-back loads every LEF and Liberty view into the layout tool and
+# holds the top's arcs to the port budgets of the interface description.
+CHECK_VIEWS := env TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' RAM_LEF='$(RAM_LEF)' RAM_LIB='$(RAM_LIB)' \
+                 LIBS_SS='$(LIBS_SS)' LIBS_FF='$(LIBS_FF)' python3 scripts/check_views.py
+
+check-views: views
+	$(CHECK_VIEWS) --views $(VIEWS)
+
+# Each bad case is the built views with one fault: the top's LEF missing,
+# its fast model written at the slow corner, or its a_valid 200 ps late. The
+# check must end with exit 1 and print every line of the case's list.
+VIEW_CASES := $(BUILD)/verif/view_cases
+
+test-check-views: views
+	@for fault in missing swapped late; do \
+	  python3 tests/cases/views/break_views.py $$fault $(VIEWS) $(VIEW_CASES)/$$fault; \
+	  status=0; out=$$($(CHECK_VIEWS) --views $(VIEW_CASES)/$$fault --work $(VIEW_CASES)/$$fault.work) || status=$$?; \
+	  echo "$$out"; test $$status -eq 1 || { echo "$$fault: expected exit 1, got $$status"; exit 1; }; \
+	  while read -r line; do echo "$$out" | tr -s ' ' | grep -Fq -- "$$line" || { echo "$$fault: no line '$$line'"; exit 1; }; \
+	  done < tests/cases/views/$$fault.expected; \
+	done
+
+.PHONY: views check-views test-check-views
 
 # ----------------------------------------------------------------------------
 # Sign-off
