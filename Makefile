@@ -432,7 +432,16 @@ test-check-views: views
 	  done < tests/cases/views/$$fault.expected; \
 	done
 
-.PHONY: views check-views test-check-views
+# The pin, clock and bump tables of the integration notes come from the
+# final DEF, the views' clock reports and the grid's feed points. Each names
+# the run record of the top it describes, given as INTEGRATION_RECORD.
+integration-tables: $(BUILD)/smx_top/final/smx_top.odb $(VIEWS)/smx_top/clock_ss.rpt $(VIEWS)/smx_top/clock_ff.rpt
+	@test -n "$(INTEGRATION_RECORD)" || { echo "name the record: make integration-tables INTEGRATION_RECORD=top-NN"; exit 1; }
+	python3 scripts/integration_tables.py --def $(BUILD)/smx_top/final/smx_top.def \
+	  --clock ss=$(VIEWS)/smx_top/clock_ss.rpt --clock ff=$(VIEWS)/smx_top/clock_ff.rpt \
+	  --power signoff/smx_top.power.toml --record $(INTEGRATION_RECORD) --output doc/generated
+
+.PHONY: views check-views test-check-views integration-tables
 
 # ----------------------------------------------------------------------------
 # Sign-off
