@@ -43,4 +43,5 @@ synthesis include scan flops, clock and repair buffers, and hold buffers
 (2,413 in the tile, 21,965 in the top of record top-06).
 
 The picture ``smx_top.png`` shows the top of record top-06, drawn from its
-final DEF at 1.4 um a pixel.
+final DEF at 1.4 um a pixel. The record views reads back the hand-off views
+built from the final databases of record top-06.
