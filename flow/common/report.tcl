@@ -84,6 +84,17 @@ proc read_extracted {stage_dir design} {
   } else {
     read_spef $spef
   }
+  read_constraints_again
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the parasitics,
+# they picked one clocked 66 ps after the mean on the routed top.
+proc read_constraints_again {} {
+  if {[info exists ::clock_tree_built]} {
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -23,6 +23,7 @@ run_hook route
 global_route -congestion_report_file $stage_dir/congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints_again
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_vt_swap
 

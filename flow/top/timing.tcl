@@ -12,6 +12,7 @@ source flow/common/report.tcl
 foreach corner [string tolower $::env(TIMING_CORNERS)] {
   read_spef -corner $corner $::env(SPEF_FILE)
 }
+read_constraints_again
 report_stage $stage_dir
 
 set text ""
