@@ -28,8 +28,8 @@ tile.blackboxes :=
 tile.macro_lefs :=
 tile.macro_libs  =
 tile.macro_gds  :=
-tile.stages     := floorplan pdn place cts route final
-tile.abstract   := route
+tile.stages     := floorplan pdn place cts route eco final
+tile.abstract   := eco
 
 # ----------------------------------------------------------------------------
 # Top
@@ -46,7 +46,7 @@ top.macro_lefs := $(RAM_LEF) $(BUILD)/smx_tile/abstract/smx_tile.lef
 top.macro_gds  := $(BUILD)/smx_tile/final/smx_tile.gds
 top.macro_libs  = $(RAM_LIB) $(BUILD)/smx_tile/abstract/smx_tile_$(if $(filter FF,$(1)),ff,ss).lib
 top.gds_empty  := fakeram7_64x256
-top.stages     := floorplan pdn place cts route final
+top.stages     := floorplan pdn place cts route eco final
 top.abstract   :=
 top.modes      := func shift
 
@@ -119,6 +119,10 @@ endef
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl $(LAYOUT_HOOKS)/*.tcl))
 
+# Scripts and hooks that only the ECO stage reads
+tile.eco.inputs := $(sort $(wildcard flow/eco/*.tcl $(LAYOUT_HOOKS)/eco/*.tcl))
+top.eco.inputs  := $(tile.eco.inputs)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -139,7 +143,8 @@ endef
 # ----------------------------------------------------------------------------
 # $(1) level, $(2) stage, $(3) input database or netlist
 define layout_rules
-$(BUILD)/$($(1).design)/$(2)/inputs.sha256: $(3) flow/$(1)/$(2).tcl $(FLOW_COMMON) $($(1).sdc) $(call $(1).macro_libs,SS) FORCE
+$(BUILD)/$($(1).design)/$(2)/inputs.sha256: $(3) flow/$(1)/$(2).tcl $(FLOW_COMMON) $($(1).$(2).inputs) $($(1).sdc) \
+                                           $(call $(1).macro_libs,SS) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$$(call layout_env,$(1),SS) $$(call stage_env,$(1),$(2)))
 
 $(BUILD)/$($(1).design)/$(2)/$($(1).design).odb: $(BUILD)/$($(1).design)/$(2)/inputs.sha256
@@ -253,6 +258,7 @@ picture-top: $(BUILD)/smx_top/final/smx_top.png
 help:
 	@echo "per level (tile, top): synth-LEVEL, then each stage in order:"
 	@$(foreach level,$(LEVELS),echo "  $(level): $(addsuffix -$(level),$($(level).stages)) gds-$(level)$(if $($(level).abstract), abstract-$(level))";)
+	@echo "eco-LEVEL repairs the routed database on extracted wires and records its changes in eco.rpt"
 	@echo "outputs in $(BUILD)/<design>/<stage>/, clean-LEVEL removes them"
 
 clean-%:
@@ -387,8 +393,8 @@ signoff: signoff-top own-targets
 # placed level, the gates on every stage report and the equivalence proof.
 CI_DIR       := $(BUILD)/ci
 SIGNOFF_JOBS := 8
-TILE_CI_STAGES := place cts route final
-TOP_CI_STAGES  := place cts route final
+TILE_CI_STAGES := place cts route eco final
+TOP_CI_STAGES  := place cts route eco final
 
 test-model:
 	python3 -m unittest discover -s model/tests
@@ -412,8 +418,8 @@ function:
 	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 flow-gates: $(foreach stage,$(TILE_CI_STAGES),$(stage)-tile) $(foreach stage,$(TOP_CI_STAGES),$(stage)-top)
-	$(foreach stage,$(TILE_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_tile/$(stage) --design smx_tile $(if $(filter route,$(stage)),--routed) &&) true
-	$(foreach stage,$(TOP_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_top/$(stage) --design smx_top $(if $(filter route,$(stage)),--routed) &&) true
+	$(foreach stage,$(TILE_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_tile/$(stage) --design smx_tile $(if $(filter route eco,$(stage)),--routed) &&) true
+	$(foreach stage,$(TOP_CI_STAGES),python3 scripts/flow_gate.py $(BUILD)/smx_top/$(stage) --design smx_top $(if $(filter route eco,$(stage)),--routed) &&) true
 	tail -n +9 signoff/smx_top.power.toml | cmp - $(BUILD)/smx_top/pdn/power_sources.toml
 	python3 scripts/gating_share.py $(BUILD)/smx_tile/synth/smx_tile.v
 	python3 scripts/vt_mix.py $(BUILD)/smx_tile/final/smx_tile.def

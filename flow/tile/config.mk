@@ -72,6 +72,32 @@ tile.MIN_CLOCK_ROUTING_LAYER := M4
 tile.ROUTING_ADJUSTMENT      := 0.25
 
 # ----------------------------------------------------------------------------
+# ECO on extracted wires
+# ----------------------------------------------------------------------------
+# A port register whose clock arrives over ECO_SKEW_AIM (percent of the
+# period) from its clock's mean arrival is pulled toward the mean. The aim
+# stays well inside the specification's limit (ECO_SKEW_LIMIT), because the
+# flow's extraction read the top's worst port register 7 ps under the
+# sign-off's. A clock pin moves at most ECO_SKEW_REACH um, and no move may
+# take a clock pin's transition over ECO_CLOCK_SLEW ps at SS, about twice
+# that of the tree's own leaves. scan_en is held low in functional mode, so
+# it starts no port path there.
+tile.eco.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
+                     CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_CHAINS CLOCK_TREE_BUILT \
+                     TIMING_CORNERS ECO_SKEW_LIMIT ECO_SKEW_AIM ECO_SKEW_REACH ECO_SKEW_TRIES ECO_CLOCK_SLEW \
+                     ECO_SKEW_BUFFERS ECO_SKEW_ROUNDS ECO_SKEW_HELD_PORTS
+
+tile.ECO_SKEW_LIMIT      := 5
+tile.ECO_SKEW_AIM        := 3.5
+tile.ECO_SKEW_REACH      := 20
+tile.ECO_SKEW_TRIES      := 3
+tile.ECO_CLOCK_SLEW      := 40
+tile.ECO_SKEW_BUFFERS    := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                            BUFx12_ASAP7_75t_L
+tile.ECO_SKEW_ROUNDS     := 2
+tile.ECO_SKEW_HELD_PORTS := scan_en
+
+# ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
 tile.final.settings := CLOCK_TREE_BUILT TIMING_CORNERS

@@ -104,6 +104,26 @@ top.MIN_CLOCK_ROUTING_LAYER := M4
 top.ROUTING_ADJUSTMENT      := 0.25
 
 # ----------------------------------------------------------------------------
+# ECO on extracted wires
+# ----------------------------------------------------------------------------
+# As for the tile. scan_en and scan_in are held low in functional mode, so
+# they start no port path there.
+top.eco.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
+                    CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SCAN_CHAINS CLOCK_TREE_BUILT \
+                    TIMING_CORNERS ECO_SKEW_LIMIT ECO_SKEW_AIM ECO_SKEW_REACH ECO_SKEW_TRIES ECO_CLOCK_SLEW \
+                    ECO_SKEW_BUFFERS ECO_SKEW_ROUNDS ECO_SKEW_HELD_PORTS
+
+top.ECO_SKEW_LIMIT      := 5
+top.ECO_SKEW_AIM        := 3.5
+top.ECO_SKEW_REACH      := 20
+top.ECO_SKEW_TRIES      := 3
+top.ECO_CLOCK_SLEW      := 40
+top.ECO_SKEW_BUFFERS    := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                           BUFx12_ASAP7_75t_L
+top.ECO_SKEW_ROUNDS     := 2
+top.ECO_SKEW_HELD_PORTS := scan_en scan_in[*]
+
+# ----------------------------------------------------------------------------
 # Hand-off and timing by mode
 # ----------------------------------------------------------------------------
 top.final.settings := CLOCK_TREE_BUILT TIMING_CORNERS
