@@ -104,7 +104,7 @@ proc report_top_clocks {report_file} {
     lappend lines "corner $scene"
     lappend lines [format "  top registers, mean arrival %7.1f ps" $registers]
     set limit [expr {0.05 * [get_property [get_clocks core_clk] period]}]
-    lassign [port_skew core_clk $scene $limit] mean worst worst_name over count
+    lassign [report_port_offset core_clk $scene $limit] mean worst worst_name over count
     lappend lines [format "  port registers %d, worst offset %.1f ps (%s), %d over %.2f ps" \
       $count $worst $worst_name $over $limit]
     lappend lines [format "  %-18s %9s %9s %9s %9s" tile pin view flat "to mean"]
@@ -143,7 +143,7 @@ proc report_top_clocks {report_file} {
 # ----------------------------------------------------------------------------
 # Registers that capture from an input port or launch to an output port of
 # the clock, as the port skew limit counts them.
-proc port_registers {clock} {
+proc report_port_registers {clock} {
   set found {}
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -181,12 +181,12 @@ proc port_registers {clock} {
 # Spread of the port registers' arrivals around the mean of all the clock's
 # registers at one corner: the worst offset, its register and the count over
 # the limit.
-proc port_skew {clock scene limit} {
+proc report_port_offset {clock scene limit} {
   set mean [mean_clock_arrival $clock $scene]
   set worst 0.0
   set worst_name ""
   set over 0
-  set names [port_registers $clock]
+  set names [report_port_registers $clock]
   foreach name $names {
     set time [rise_arrival [get_pins $name/CLK] $scene]
     if {$time eq ""} {
