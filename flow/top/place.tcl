@@ -87,11 +87,21 @@ foreach inst [scan_flops] {
   }
 }
 
-# Chain 16 must not end on a synchronizer's first stage.
-set ring_order [south_order $ring_flops]
-if {[string match *meta_q* [[lindex $ring_order end] getName]]} {
-  set ring_order [lreverse $ring_order]
+# No chain may end on a synchronizer's first stage, whose output would then
+# load the scan_out port beside its second stage. Reversing the order was not
+# enough, because chain 16 can hold such a stage at both ends, so the last
+# flop that is no first stage moves to the end.
+proc keep_first_stage_off_end {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![string match *meta_q* [$inst getName]]} {
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  error "scan chain holds synchronizer first stages only"
 }
+
+set ring_order [keep_first_stage_off_end [south_order $ring_flops]]
 thread_chain [[$block findBTerm {scan_in[16]}] getNet] $ring_order [$block findBTerm {scan_out[16]}]
 
 # Core bands are cut west to east and go to the chains in the west-to-east
@@ -111,7 +121,7 @@ for {set band 0} {$band < $core_chains} {incr band} {
   set chain [lindex $chain_order_west_east $band]
   set first [expr {$band * $count / $core_chains}]
   set last  [expr {($band + 1) * $count / $core_chains - 1}]
-  set flops [south_order [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]
+  set flops [keep_first_stage_off_end [south_order [lmap entry [lrange $by_x $first $last] { lindex $entry 0 }]]]
 
   set port     [$block findBTerm "scan_out\[$chain\]"]
   set tile_net [$port getNet]
