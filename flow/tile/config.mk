@@ -105,8 +105,8 @@ tile.final.settings := CLOCK_TREE_BUILT TIMING_CORNERS
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# Views come from the routed tile with extracted wires; from an earlier
-# stage, ABSTRACT_PARASITICS is placement.
+# Views come from the tile's ECO database with extracted wires; from an
+# earlier stage, ABSTRACT_PARASITICS is placement.
 tile.abstract.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_TREE_BUILT ABSTRACT_PARASITICS
 
 tile.ABSTRACT_PARASITICS := extract
