@@ -33,14 +33,18 @@ top-06             route       +6.6        0           +5.3       none over full
                                                                   capacity
 top-06             final       +6.6        0           +5.3       n/a                  0      90,780
 top-06             sign-off    +13.1       0           +3.0       n/a                  0      90,780
+eco-stage          eco, tile   +8.0        0           +5.5       n/a                  0      33,593
+eco-stage          eco, top    +6.6        0           +5.3       n/a                  0      90,779
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
 two top-01 rows are the placement before and after scan_en got its own bound
 in the flow's constraints. The top-06 rows are the top of record, with the
-reworked power grid and a placement density of 0.75. Cell counts after
-synthesis include scan flops, clock and repair buffers, and hold buffers
-(2,413 in the tile, 21,965 in the top of record top-06).
+reworked power grid and a placement density of 0.75. The eco-stage rows are
+the ECO stage on the tile, which it left unchanged, and on a copy of the
+routed top of record top-06. Cell counts after synthesis include scan
+flops, clock and repair buffers, and hold buffers (2,413 in the tile,
+21,965 in the top of record top-06).
 
 The picture ``smx_top.png`` shows the top of record top-06, drawn from its
 final DEF at 1.4 um a pixel.
