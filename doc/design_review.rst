@@ -228,9 +228,9 @@ specification.
      - The tile pins of tiles 6 and 7 lie about 500 um from the clock pin,
        so they could set the top's latency.
      - minor
-     - No change. In the routed top of record top-07, tile 6's pin plus
-       its view latency lies 13 ps (SS) and 18 ps (FF) after the mean, the
-       farthest of the eight.
+     - No change. In the routed top of record top-07 every tile pin plus
+       its view latency lies within -20 to +13 ps of the mean at SS and
+       within -14 to +9 ps at FF. Tile 6 is at +1 ps at both.
      - clock report of each stage (tile pins at SS and FF)
    * - C9
      - Over a tile only M7 is free for the trunks, and trunks beside the

@@ -647,7 +647,7 @@ targets are given in the next table.
 =========================================== ====================== ==================
 Figure                                      SS                     FF
 =========================================== ====================== ==================
-mean arrival at the top's registers         at most 450 ps         at most 280 ps
+mean arrival at the top's registers         about 450 ps           about 290 ps
 port registers from that mean               at most 42.35 ps       at most 42.35 ps
 tile pin plus view latency, from that mean  within +/-30 ps        within +/-30 ps
 RAM clock ahead of its driving registers    20 to 65 ps            10 to 40 ps
