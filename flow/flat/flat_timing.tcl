@@ -69,10 +69,11 @@ foreach line [split $text \n] {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The port budgets count from the mean arrival at the registers, which the
-# constraints find only once the tree is marked as built and the wires are
-# read.
+# The port budgets count from the register that the top's own timing picked
+# (flat_reference, from scripts/flat_timing.py), once the tree is marked as
+# built and the wires are read.
 set ::clock_tree_built 1
+array set ::flat_reference $::env(FLAT_REFERENCES)
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
