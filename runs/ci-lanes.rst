@@ -110,10 +110,21 @@ signoff    function checks at ``-j 6``, early runs of tile and top     1,321
 checks     model tests, own checks, floorplan checks, stage gates      about 100
 =========  ==========================================================  ========
 
+Measured
+========
+
+``.ci/run`` was run once on a clean clone of commit ea597ec, whose build
+folder held a copy of a finished layout of the same scripts, so that make
+rebuilt only the tile's final stage. It ended ``ci: PASS`` in 1,444 s. The
+sign-off lane then set the time: the function checks ended after 1,017 s
+(mutants 1,027 s of it, at ``-j 6``), the early run of the tile 130 s later
+and that of the top 281 s after that. The machine was running a layout and
+a sign-off run of another clone at the same time.
+
 Not run
 =======
 
-The whole CI was not run in lanes. ``make -n -j ci`` printed the expected
+The whole CI in lanes from an empty build folder was not run. ``make -n -j ci`` printed the expected
 order (abstract before the tile's final stage, the top's synthesis after
 it, the proofs last). The lane order was also checked with every recipe
 replaced by a stand-in shell that only sleeps: no lane ever ran two jobs at

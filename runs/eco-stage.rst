@@ -126,12 +126,37 @@ that aim, the worst at +30.0 ps, setup stayed at +6.6 ps, hold ended at
 +5.1 ps, and the router left no marker. That run took 8 min 48 s at 4
 threads. This setting is not committed.
 
+On the top of record top-07
+===========================
+
+The top of record top-07, with the rebuilt clock tree, went through the
+stage in its clean-clone build of commit 4e3377b, at 8 threads, in 118 s.
+Eight port registers lay over the aim, the worst 32.8 ps ahead of the mean
+at SS. The stage moved two clock gates onto other leaf nets and the hold
+repair added five delay cells on the scan inputs whose hold the moves had
+cut. From ``eco.rpt``::
+
+  moved    u_feeder.head_data[1599]$_DFFE_PP_        -32.8 ps  pin clockgate$_1566/CLK clknet_leaf_66_core_clk -> clknet_leaf_159_core_clk, 9.6 ps
+  moved    u_row_stats.running_max[1][3]$_DFFE_PP_   +30.3 ps  pin clockgate$_2061/CLK clknet_leaf_106__026470_ -> clknet_leaf_21__026470_, 15.7 ps
+
+======================================  ==========  ==========  ==========  ==========
+Figure                                  SS before   SS after    FF before   FF after
+======================================  ==========  ==========  ==========  ==========
+setup WNS                               +1.7 ps     +1.7 ps     +212.2 ps   +212.1 ps
+hold WNS                                +17.1 ps    +14.6 ps    +6.2 ps     +6.2 ps
+worst core_clk port register offset     -32.8 ps    -28.3 ps    +26.2 ps    -24.9 ps
+port registers over the aim (29.6 ps)   8           0           0           0
+======================================  ==========  ==========  ==========  ==========
+
+Ten nets were routed anew, and the router left no marker. The tile's stage
+changed nothing, as before.
+
 What was not checked
 ====================
 
-- The top's ECO was run on a copy of the routed database of record top-06,
-  with the environment of ``make eco-top``, not through make from
-  synthesis. The top with the new clock tree has not been through it.
+- On the copy of record top-06 the stage ran with the environment of
+  ``make eco-top``, not through make. The top of record top-07 went through
+  it by make.
 - Only the clocks group of the sign-off command was run on the top copy
   after the ECO. Slack, electrical, drc, lvs and the other groups were not
   run again, nor any sign-off run on the tile, whose layout is unchanged.
@@ -141,5 +166,6 @@ What was not checked
 - The router's stop on a pin with no access point (DRT-1231), which the
   stage answers by routing every signal net again, did not occur, so that
   branch has not run.
-- ``make ci`` was not run in full. The stage gate passed on the tile's
-  route, ECO and final folders and on the top copy's ECO folder.
+- ``make ci`` with the stage was run on a clone of commit ea597ec whose
+  layout stages were already built (ci: PASS in 1,444 s), not from an
+  empty build folder.

@@ -59,13 +59,17 @@ stamps were the only difference, and the layout, the library name, the cell
 order and the properties are unchanged. The new tile file reads back in
 KLayout with 258 cells and the top cell ``smx_tile``.
 
+Two independent builds
+======================
+
+The working checkout's build folder and a clean clone of commit 4e3377b
+each built the tile's layout and GDS by make, in separate folders and at
+different times. Both gave the same tile GDS byte for byte (sha256
+f64938667befd2f3...), which the clone's tile sign-off run then read.
+
 Not checked
 ===========
 
-No sign-off check was run on the new files. The tile's passing sign-off run
-(record tile-05) was made on a GDS with time stamps, so the tile must be
-signed off once more on its first GDS written this way before the top's
-levels check can pass. After that a rebuild from the same layout gives the
-same file. The merge was run by hand with make's arguments, because
+For the first pair the merge was run by hand with make's arguments, because
 ``make gds-tile`` would have rebuilt the layout stages, which were not in
-this build folder. Readers other than KLayout were not tried on zero dates.
+that build folder. Readers other than KLayout were not tried on zero dates.

@@ -12,6 +12,28 @@ top's timing models meet every port budget of the interface description at
 SS and FF. The first read-back did not pass, for the three causes below,
 and each was mended in the flow or the check before the run of record.
 
+Views of record top-07
+======================
+
+The views were built again by ``make views`` from the final databases of the
+top of record top-07 (commit 4e3377b, built in a clean clone and copied into
+the working build folder, where make found every stage up to date), and
+``make check-views`` passed (VIEWS PASS). The worst margins of the top's
+timing models against the port budgets were these:
+
+=================  ==========  ==========
+Budget             SS          FF
+=================  ==========  ==========
+s_data setup       +55.2 ps    +271.5 ps
+s_data hold        +18.8 ps    +8.0 ps
+a_data setup       +15.9 ps    +243.3 ps
+a_data hold        +71.4 ps    +19.3 ps
+st_data setup      +131.8 ps   +284.8 ps
+st_data hold       +82.2 ps    +25.2 ps
+=================  ==========  ==========
+
+The sections below describe the first read-back, on record top-06.
+
 Read-back
 =========
 
