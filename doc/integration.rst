@@ -15,12 +15,11 @@ timed at 847 ps (1.18 GHz) at SS, 0.63 V, 100 C. Its ports, formats and
 behaviour are given in the Louny-SMX specification and the Louny-SMX
 interface description. These notes cover what the chip needs around it.
 
-The figures describe the top of run record top-06 and the tile of record
-tile-05. Every generated table names the record it was made from, and
-``make integration-tables INTEGRATION_RECORD=top-NN`` writes the tables
-again after a rebuild. The top of record top-06 is not signed off, because
-7 of its 4,753 port registers miss the port skew limit at SS by up to
-3.6 ps.
+The figures describe the top of run record top-07 and the tile of record
+tile-06, built from a clean clone of commit 4e3377b. Every generated table
+names the record it was made from, and ``make integration-tables
+INTEGRATION_RECORD=top-NN`` writes the tables again after a rebuild.
+Both levels passed the sign-off command (SIGNOFF PASS) on these layouts.
 
 Views
 =====
@@ -180,7 +179,7 @@ Scan chains
 Scan is full, with the 17 chains listed below. The kit's scan flop has an
 inverted output only, so a bit comes out of a chain inverted once for every
 flop it passed. The lengths come from the chain trace of the route stages of
-records top-06 and tile-05.
+records top-07 and tile-06.
 
 =========  ===========================  ==========  ==========================================  =======
 Chain      Pins                         Clock       Content                                     Flops
@@ -217,20 +216,21 @@ top of them.
 =========  ==========  ===========================  ===========================
 Level      Share       Measured                     Record
 =========  ==========  ===========================  ===========================
-smx_tile   0.8%        0.31%                        tile-05
-smx_top    1.7%        VDD 1.13%, VSS 0.87%         top-06, sign-off run
+smx_tile   0.8%        0.33%                        tile-06, sign-off run
+smx_top    1.7%        VDD 1.25%, VSS 1.18%         top-07, sign-off run
 =========  ==========  ===========================  ===========================
 
 Standard-cell power is given at TT, 0.7 V and 25 C with the testbench's
-activity, as the next table shows. The RAMs draw about 53 mW more at every
-load in the kit's typical view, which is an estimate, because their clock
-pins are never gated.
+activity, as the next table shows. The RAMs draw about 53 to 55 mW more at
+every load in the kit's typical view, which is an estimate, because their
+clock pins are never gated.
 
 =====================================  ==============  ===================================
 Figure                                 Value           Run
 =====================================  ==============  ===================================
-idle over full load                    5.3%            top-06, ``make power-loads-top``
-decode over full load                  26.5%           top-06, ``make power-loads-top``
-top on the workload (sign-off)         153.5 mW        top-06, sign-off run
-tile on the workload (sign-off)        15.54 mW        tile-05, sign-off run
+idle over full load                    5.5%            top-07, ``make power-loads-top``
+decode over full load                  26.1%           top-07, ``make power-loads-top``
+standard cells at full load            200.3 mW        top-07, ``make power-loads-top``
+top on the workload (sign-off)         274.6 mW        top-07, sign-off run
+tile on the workload (sign-off)        15.51 mW        tile-06, sign-off run
 =====================================  ==============  ===================================

@@ -35,6 +35,16 @@ top-06             final       +6.6        0           +5.3       n/a           
 top-06             sign-off    +13.1       0           +3.0       n/a                  0      90,780
 eco-stage          eco, tile   +8.0        0           +5.5       n/a                  0      33,593
 eco-stage          eco, top    +6.6        0           +5.3       n/a                  0      90,779
+tile-06            route       +6.5        0           +5.1       n/a                  0      33,457
+tile-06            eco         +6.5        0           +5.1       n/a                  0      33,457
+tile-06            sign-off    +13.5       0           +4.7       n/a                  0      33,457
+top-07             place       +61.6       0           +26.9      n/a                  n/a    67,255
+top-07             cts         +20.3       0           +5.1       n/a                  n/a    74,630
+top-07             route       +1.7        0           +6.2       2,977 edges over     0      84,140
+                                                                  adjusted capacity
+top-07             eco         +1.7        0           +6.2       n/a                  0      84,145
+top-07             final       +1.7        0           +6.2       n/a                  0      84,145
+top-07             sign-off    +8.3        0           +5.3       n/a                  0      84,121
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
@@ -42,10 +52,13 @@ two top-01 rows are the placement before and after scan_en got its own bound
 in the flow's constraints. The top-06 rows are the top of record, with the
 reworked power grid and a placement density of 0.75. The eco-stage rows are
 the ECO stage on the tile, which it left unchanged, and on a copy of the
-routed top of record top-06. Cell counts after synthesis include scan
-flops, clock and repair buffers, and hold buffers (2,413 in the tile,
-21,965 in the top of record top-06).
+routed top of record top-06. The tile-06 and top-07 rows are the layouts of
+record (records tile-06-rebuild, top-07-clock-tree and top-07-signoff),
+built in a clean clone of commit 4e3377b with the rebuilt clock tree, the constraints read again once the wires are known and the ECO
+stage. Cell counts after synthesis include scan flops, clock and repair
+buffers, and hold cells (2,209 in the tile of record tile-06, 21,965 in the
+top of record top-06 and 15,460 in the top of record top-07).
 
-The picture ``smx_top.png`` shows the top of record top-06, drawn from its
+The picture ``smx_top.png`` shows the top of record top-07, drawn from its
 final DEF at 1.4 um a pixel. The record views reads back the hand-off views
-built from the final databases of record top-06.
+built from the final databases of records top-06 and top-07.

@@ -13,16 +13,16 @@ smx_tile,synth_cells,28578
 smx_tile,timed_endpoints,14218
 smx_tile,wire_length_um,113109
 smx_top,bench_block_cycles,64
-smx_top,cell_area_um2,14056.1
+smx_top,cell_area_um2,13411.4
 smx_top,core_area_um2,268739
 smx_top,die_area_um2,273236
 smx_top,excepted_endpoints,280
 smx_top,exceptions,9
-smx_top,hold_slack_ns,0.003049
+smx_top,hold_slack_ns,0.005345
 smx_top,max_delays_ns,0.847
 smx_top,period_ns,0.847
-smx_top,power_mw,153.547
-smx_top,setup_slack_ns,0.013054
-smx_top,synth_cells,53151
+smx_top,power_mw,274.584
+smx_top,setup_slack_ns,0.008283
+smx_top,synth_cells,53146
 smx_top,timed_endpoints,110233
-smx_top,wire_length_um,1.65246e+06
+smx_top,wire_length_um,1.59617e+06
