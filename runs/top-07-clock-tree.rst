@@ -131,6 +131,12 @@ build of commit ea597ec, with the same tree but the scan chains stitched in
 the earlier order, which moved the placement, ended with 12,414 hold cells
 (43% fewer than top-06), +39.6 ps of setup and a mean of 457.4 ps at SS.
 
+Setup was lost: the flow ends at +1.7 ps against +6.6 ps, and sign-off
+reads +8.3 ps against +13.1 ps. The worst paths are the row statistics'
+decay and argument multiplies, 20 gates deep, whose launch register sits on
+a late leaf of the row statistics' gated branch. The placement decides them
+too: the build of commit ea597ec ended at +39.6 ps on the same tree.
+
 Why not half
 ------------
 
