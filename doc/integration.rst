@@ -65,7 +65,7 @@ shift is given by the shift constraints only.
 The kit has one set of extraction rules, so the SS and FF files hold the
 same parasitics, extracted once in each corner's session. The mode constraints are the committed ones as read on
 the final database, with the reference register of every port budget named
-directly, so they need none of the project's helpers. The physical netlist
+directly, so they need none of the project's scripts. The physical netlist
 keeps the fillers, decaps and taps with every supply connection for
 layout-versus-schematic, and the other netlist leaves them out.
 
