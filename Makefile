@@ -459,12 +459,13 @@ integration-tables: $(BUILD)/smx_top/final/smx_top.odb $(VIEWS)/smx_top/clock_ss
 # ----------------------------------------------------------------------------
 # make signoff rebuilds both levels to GDS, runs the sign-off command on the
 # tile and then on the top, and runs the project's own target scripts on the
-# same databases. It is run outside CI.
+# same databases. It is run outside CI. SIGNOFF_FLAGS=--release adds the
+# release bars to both runs.
 signoff-tile: gds-tile abstract-tile
-	signoff run signoff/smx_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/smx_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: gds-top signoff-tile
-	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-targets: scan-shift-tile scan-shift-top power-loads-tile power-loads-top flat-timing check-floorplan-tile check-floorplan-top
 	python3 scripts/xcheck_reset.py --work $(BUILD)/verif/xcheck
@@ -491,6 +492,7 @@ signoff: signoff-top own-targets
 # within the machine's 15 cores.
 CI_DIR          := $(BUILD)/ci
 SIGNOFF_JOBS    := 8
+SIGNOFF_FLAGS   :=
 CI_SIGNOFF_JOBS := 6
 TILE_CI_STAGES  := place cts route eco final
 TOP_CI_STAGES   := place cts route eco final
