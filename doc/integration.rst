@@ -20,6 +20,10 @@ tile-06, built from a clean clone of commit 4e3377b. Every generated table
 names the record it was made from, and ``make integration-tables
 INTEGRATION_RECORD=top-NN`` writes the tables again after a rebuild.
 Both levels passed the sign-off command (SIGNOFF PASS) on these layouts.
+Release 1.0 (commit fbf5661, tag ``v1.0``) holds the same layouts: a clean
+clone of that commit built them again from an empty build folder, byte for
+byte, and both levels passed the sign-off command with the release bars
+(run record release-1.0).
 
 Views
 =====

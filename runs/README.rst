@@ -45,6 +45,10 @@ top-07             route       +1.7        0           +6.2       2,977 edges ov
 top-07             eco         +1.7        0           +6.2       n/a                  0      84,145
 top-07             final       +1.7        0           +6.2       n/a                  0      84,145
 top-07             sign-off    +8.3        0           +5.3       n/a                  0      84,121
+release-1.0        sign-off,   +13.5       0           +4.7       n/a                  0      33,457
+                   tile
+release-1.0        sign-off,   +8.3        0           +5.3       n/a                  0      84,121
+                   top
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
@@ -58,6 +62,11 @@ built in a clean clone of commit 4e3377b with the rebuilt clock tree, the constr
 stage. Cell counts after synthesis include scan flops, clock and repair
 buffers, and hold cells (2,209 in the tile of record tile-06, 21,965 in the
 top of record top-06 and 15,460 in the top of record top-07).
+
+The release-1.0 rows are the sign-off runs of release 1.0 (commit
+fbf5661, tag ``v1.0``), made with the release bars in a clean clone of that
+commit from an empty build folder. Its layouts are byte for byte those of
+records tile-06-rebuild and top-07-signoff, and so are its figures.
 
 The picture ``smx_top.png`` shows the top of record top-07, drawn from its
 final DEF at 1.4 um a pixel. The record views reads back the hand-off views

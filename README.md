@@ -9,54 +9,38 @@ online softmax, and delivers the E4M3 block in A-operand register layout on a
 sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 (847 ps) at SS, 0.63 V, 100 C.
 
-![Routed top level (record top-07)](runs/smx_top.png)
+![Routed top level of release 1.0 (record top-07, commit fbf5661)](runs/smx_top.png)
 
-## Status
+## Targets
 
-Both levels are **signed off**. In a clean clone of commit `4e3377b`, make
-built both levels from an empty build folder to GDS (synthesis, layout with
-the ECO stage, views), and the sign-off command then ended with SIGNOFF PASS
-on the tile (27 checks passed) and on the top (28 checks passed, among them
-slack, clocks, electrical, drc, lvs, ir, power, crossings, equiv, gatesim,
-mutants, coverage and levels). The top's run was made with `--record`,
-because the rebuilt top's figures had moved, and its figures are committed
-in `runs/signoff.csv`. Every project target script passed on the same
-databases (record top-07-signoff). `signoff/pending` is empty. The lock
-check is not applicable in a clone without the lock folder beside it; it
-passes in the working checkout. The release (views of the signed-off
-databases, the sign-off command's release bars and the tag) has not been
-made yet.
+Release 1.0 is commit `fbf5661`, tagged `v1.0`. Every figure below comes
+from the release run, record release-1.0: one `make` in a clean clone of
+that commit with an empty build folder built both levels to GDS, ran the
+sign-off command with the release bars on the tile and then on the top, ran
+the project's own target scripts and wrote and read back the hand-off views,
+all on the same databases. The column Run names the check or script of that
+run, and the record that describes the layout in full. The final databases
+are byte for byte those of records tile-06-rebuild and top-07-signoff.
 
-The RTL is frozen: the outline derived from the synthesized areas (a
-522.72 um square box, 273,236 um2, with the north-east quarter cut out) is in
-the specification's section on RTL freeze, and a later RTL change needs a
-reason from a report, a review or a failing test.
-
-The figures below come from the runs named beside them (records in `runs/`,
-sign-off figures in `runs/signoff.csv`). Both levels were built, and both
-sign-off runs made, in a clean clone of commit `4e3377b`; the project's own
-target scripts ran on the same databases from commit `a889d66`, which
-changes only the flat timing script and documents.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured in release 1.0 (commit `fbf5661`) | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 847 ps | setup +13.5 ps, hold +4.7 ps (sign-off) | tile-06-rebuild |
-| Core clock at SS, top | 847 ps | setup +8.3 ps, hold +5.3 ps (sign-off, 36 of 36 slack items); flow +1.7 ps and +6.2 ps; flat with the tiles +1.7 ps and +5.1 ps | top-07, flat_timing.py |
-| Port registers from the mean clock arrival | at most 42.35 ps | top 30.0 ps (SS), 28.9 ps (TT), 28.2 ps (FF); tile 10.7 ps (sign-off) | top-07 |
-| Throughput | 1 block / 64 cycles | 64 cycles (testbench `FIGURE block_cycles`) | bench, workload |
-| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles (RTL assertion) | bench |
-| Tile cells | about 36,000 | 28,573 synthesized, 33,457 routed | tile-06-rebuild |
-| Top cells (own) | about 28,000 | 53,146 synthesized, 84,121 placed in sign-off | top-07 |
-| Tile utilization | 68% | 68% routed | tile-03 |
-| Channels between macros | at most 12 um | at most 11.93 um | top-07, check_floorplan.py |
-| SLVT share | at most 35% per level | tile 20.7%, top 5.3% | tile-06-rebuild, top-07-signoff |
-| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | gating_share.py |
-| Idle power / full load | at most 15% | 5.5% (top cells and tiles) | top-07-power |
-| Decode power / full load | at most 35% | 26.1% (top cells and tiles) | top-07-power |
-| Static IR drop | 0.8% tile, 1.7% top | tile 0.33%; top VDD 1.25%, VSS 1.18% (sign-off) | tile-06-rebuild, top-07-signoff |
-| Router violations | none | tile 0, top 0 | tile-06-rebuild, top-07-signoff |
-| Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | scan_shift.py |
-| Mutants caught | 85% all, 70% control | tile 90% and 100%, top 93% and 90% | tile-06-rebuild, top-07-signoff |
+| Core clock at SS, tile | 847 ps | setup +13.5 ps at SS, hold +4.7 ps at FF (sign-off, 30 of 30 slack items) | release-1.0 (slack); tile-06-rebuild |
+| Core clock at SS, top | 847 ps | setup +8.3 ps at SS, hold +5.3 ps at FF (sign-off, 36 of 36 slack items); flat with the tiles +1.7 ps and +5.1 ps | release-1.0 (slack, flat_timing.py); top-07-signoff |
+| Port registers from the mean clock arrival | at most 42.35 ps | top 30.0 ps (SS), 28.9 ps (TT), 28.2 ps (FF); tile 10.7 ps (SS) | release-1.0 (clocks) |
+| Throughput | 1 block / 64 cycles | 64 cycles | release-1.0 (bench, goals) |
+| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.0 (bench) |
+| Tile cells | about 36,000 | 28,578 synthesized, 33,457 placed | release-1.0 (sign-off report) |
+| Top cells (own) | about 28,000 | 53,146 synthesized, 84,121 placed | release-1.0 (sign-off report) |
+| Tile utilization | 68% | 68.1% | release-1.0 (sign-off report) |
+| Channels between macros | at most 12 um | at most 11.93 um | release-1.0 (check_floorplan.py) |
+| SLVT share | at most 35% per level | tile 20.7%, top 5.3% | release-1.0 (vt_mix.py) |
+| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | release-1.0 (gating_share.py) |
+| Idle power / full load | at most 15% | 5.5% (top cells and tiles) | release-1.0 (power_loads.py); top-07-power |
+| Decode power / full load | at most 35% | 26.1% (top cells and tiles) | release-1.0 (power_loads.py); top-07-power |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.33%; top VDD 1.25%, VSS 1.18% | release-1.0 (ir) |
+| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.0 (routing, drc) |
+| Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | release-1.0 (scan_shift.py) |
+| Mutants caught | 85% all, 70% control | tile 90% and 100%, top 93.3% and 90% | release-1.0 (mutants) |
 
 The top's cell count is well over the plan. About 10,500 of its synthesized
 cells are one inverter for each flop of the feeder's pipeline, because the
@@ -74,33 +58,68 @@ The RAMs draw about 53 to 55 mW at every load in the kit's typical view, an
 estimate from flat tables, because their clock pins are never gated; with
 them the ratios would be 25.0% and 41.2%.
 
+## Status
+
+Both levels are **signed off**, and release 1.0 (commit `fbf5661`, tag
+`v1.0`) is made: in the release run
+both sign-off runs ended with SIGNOFF PASS, judged with the release bars
+(`--release`), every own target script passed, and the views read back
+with VIEWS PASS (record release-1.0). `signoff/pending` is empty. The clone
+stood beside the specification's lock folder, so the lock check was made;
+in a clone without it that check is not applicable.
+
+The RTL is frozen: the outline derived from the synthesized areas (a
+522.72 um square box, 273,236 um2, with the north-east quarter cut out) is in
+the specification's section on RTL freeze, and a later RTL change needs a
+reason from a report, a review or a failing test.
+
+`make ci`, the test command, runs on a clean checkout at every landing; its
+last run passed in 1,063 s.
+
 ## What is open
 
-- The release: `signoff run --release` on both levels, the tag and the
-  release notes have not been made. The views (`make views`) were built and
-  read back on the signed-off databases (record views).
 - Timing margins are thin: the top's sign-off reads setup +8.3 ps at SS and
   hold +5.3 ps at FF, the tile's +13.5 ps and +4.7 ps. The flow closes the
   top's setup at +1.7 ps on its own extraction, which reads about 7 ps
-  worse than sign-off (record top-07-signoff).
+  worse than sign-off (record top-07-signoff). The tile's clock pin in the
+  top meets its minimum period at SS by +5.7 ps.
 - Hold cells are 15,460 of the top's 84,145 routed cells, 30% fewer than in
   record top-06 but not half. The score input registers' budget counts from
   a register with which they share no tree, so about 10% of the latency at
   FF must be met by delay (record top-07-clock-tree).
-- `make signoff` as one command was not run: the clean clone ran its make
-  targets and the top's sign-off command with `--record` by hand, in the
-  order that `make signoff` takes, and the own target scripts ran from
-  commit `a889d66` after the flat timing check was mended. The whole CI in
-  lanes from an empty build folder has not been timed (record ci-lanes).
 - The RAMs' clock pins are never gated, so the RAMs draw about 53 to 55 mW at
   every load (typical view, an estimate). Their power is outside the
   specification's ratios.
 - The top's own cells are 53,146 synthesized against a plan of 28,000 and a
   locked ceiling of 56,000 (the specification gives the causes). The tile is
-  28,573 against 36,000 at the largest accepted LANES.
-- Mutants that survive (3 of 30 in the tile's run, named in its report) have
-  no better test yet. The timing analysis has no crosstalk; the 5% derates
-  stand in for it (design review, row C9).
+  28,578 against 36,000 at the largest accepted LANES.
+- The locked cell ceilings (72,000 for the tile and 56,000 for the top) are
+  twice the requirements' figures of about 36,000 and 28,000. The sign-off
+  runs judge the locked figures; the targets table gives the requirements'.
+- Seven mutants survive (tile 0, 4 and 30; top 0, 9, 105 and 109). None
+  changes what the specified ports can show, so no test can catch them;
+  record release-1.0 gives the reason for each.
+- The tile's store bypass of the running maximum never fires at LANES = 8
+  (top mutant 0), so it is logic that the function does not use. Its
+  removal is an RTL change and needs a new layout.
+- The testbench puts -0 and subnormal scores in one row only (row 59, at
+  tile 7); two wider mutated copies were simulated against a stimulus with
+  them at every lane and position, but that stimulus is not in the bench.
+- The sign-off command's rtl check, the RTL against the synthesized
+  netlist, is not a full proof: 341 of the tile's 9,866 compare points and
+  82 of the top's 73,163 rest on 20,000 random cycles. Its equiv check
+  proved the final netlists equal to the synthesized ones at every output,
+  register and macro input, with scan_en at 0, and `make ci` runs the
+  project's own equivalence proof of both final netlists against the RTL.
+- The drc check reads sampled windows at release too (36 of 70 in the tile,
+  562 of 2,809 in the top); the router reports no violation over the whole
+  layout.
+- The timing analysis has no crosstalk; the 5% derates stand in for it
+  (design review, row C9).
+- `runs/signoff.csv` holds the tile's figures as an earlier tile run
+  recorded them (setup +15.0 ps, hold +5.0 ps). The record check accepts the
+  released tile's figures within its tolerance, and the flat timing
+  script's column "tile sign-off" prints the recorded ones.
 
 ## Building and testing
 
@@ -113,7 +132,8 @@ final netlists, in three lanes side by side (record ci-lanes).
 `make help` lists the layout stages of each level; every stage writes its
 database under `build/`. `make signoff` rebuilds both levels to GDS, runs the
 sign-off command on the tile and then on the top, and runs the project's own
-target scripts. `make views` writes the hand-off views of both levels and
+target scripts; `make signoff SIGNOFF_FLAGS=--release` adds the release
+bars to both sign-off runs, as the release run did. `make views` writes the hand-off views of both levels and
 `make check-views` reads them back; the integration notes list them.
 
 Required tools: `signoff` (the installed sign-off command, which is the
