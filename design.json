@@ -77,7 +77,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=commits",
-      "+test=edge"
+      "+test=edge",
+      "+test=zeros"
     ]
   },
   "spec": "doc/specification.rst",

@@ -837,6 +837,8 @@ commits        commits landing on the first, a middle and the last beat of a
                block, a second commit during a transfer, STATUS polling
 edge           the model's lane, rescale and sum vectors and the model's block
                stream, read-response forwarding with hop count 0
+zeros          -0, +0 and subnormals of both signs at every score position, rows
+               whose maximum is zero or a subnormal, in sequences of four blocks
 ============== =====================================================================
 
 Project scripts

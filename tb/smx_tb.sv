@@ -1244,6 +1244,83 @@ module smx_tb;
     report_commits(1);
   endtask
 
+  // Three sequences of four blocks
+  task automatic test_zeros();
+    localparam int COUNT  = 12;
+    localparam int LENGTH = 4;
+    bit [3:0]  seen [ROWS][64];
+    bit [31:0] running [ROWS];
+    bit [31:0] top;
+    bit [31:0] block_max;
+    int        top_kind [4];
+    int        carried;
+    int        negative_to_zero;
+    int        zero_to_positive;
+    int        complete;
+    int        kind;
+
+    foreach (seen[r, k])
+      seen[r][k] = '0;
+    top_kind         = '{0, 0, 0, 0};
+    carried          = 0;
+    negative_to_zero = 0;
+    zero_to_positive = 0;
+    setup('1);
+
+    for (int n = 0; n < COUNT; n++) begin
+      if (n > 0 && n % LENGTH == 0) begin
+        wait_driver();
+        commit_rows('1, 1'b1);
+        wait_config();
+      end
+      source.zero_block(n);
+      stream.add_block(source);
+
+      // stimulus coverage
+      for (int r = 0; r < ROWS; r++) begin
+        top       = FP32_NEG_INF;
+        block_max = FP32_NEG_INF;
+        for (int k = 0; k < 64; k++) begin
+          kind = smx_tb_source::zero_kind(source.block[r][k]);
+          if (kind >= 0)
+            seen[r][k][kind] = 1'b1;
+          top       = fp32_max(top, source.block[r][k]);
+          block_max = fp32_max(block_max, fp32_canon(source.block[r][k]));
+        end
+        kind = smx_tb_source::zero_kind(top);
+        if (kind >= 0)
+          top_kind[kind]++;
+        if (n % LENGTH == 0) begin
+          running[r] = block_max;
+          continue;
+        end
+        if (running[r] == 32'h0000_0000)
+          carried++;
+        if (running[r][31] && block_max == 32'h0000_0000)
+          negative_to_zero++;
+        if (running[r] == 32'h0000_0000 && !block_max[31] && block_max != 32'h0000_0000)
+          zero_to_positive++;
+        running[r] = fp32_max(running[r], block_max);
+      end
+    end
+    drain();
+
+    complete = 0;
+    foreach (seen[r, k])
+      complete += (seen[r][k] == 4'hF);
+    $display("NOTE [%s] %0d of %0d score positions saw -0, +0 and subnormals of both signs", test_name,
+             complete, ROWS * 64);
+    $display("NOTE [%s] rows topped by -0 %0d, +0 %0d, a positive subnormal %0d, a negative subnormal %0d",
+             test_name, top_kind[0], top_kind[1], top_kind[2], top_kind[3]);
+    $display("NOTE [%s] rows entering a block with m = 0 %0d, m < 0 to m' = 0 %0d, m = 0 to m' > 0 %0d",
+             test_name, carried, negative_to_zero, zero_to_positive);
+    if (complete != ROWS * 64)
+      fail("some score positions missed a zero kind, so the case was not reached");
+    if (top_kind[0] == 0 || top_kind[1] == 0 || top_kind[2] == 0 || top_kind[3] == 0 || carried == 0
+        || negative_to_zero == 0 || zero_to_positive == 0)
+      fail("a row maximum case of the zeros run was not reached");
+  endtask
+
   localparam int ROUNDING_BLOCKS = 2;
 
   task automatic test_edge();
@@ -1416,6 +1493,7 @@ module smx_tb;
       "ring_reset": test_ring_reset();
       "commits":    test_commits();
       "edge":       test_edge();
+      "zeros":      test_zeros();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();

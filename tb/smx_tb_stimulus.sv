@@ -316,6 +316,104 @@ package smx_tb_stimulus;
           block[r][k] = nan_pattern();
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Signed zeros and subnormals
+    // ------------------------------------------------------------------------
+    // Zero kinds: 0 for -0, 1 for +0, 2 for a positive subnormal, 3 for a
+    // negative subnormal, -1 for anything else.
+    static function int zero_kind(bit [31:0] x);
+      if (x[30:23] != 8'd0)
+        return -1;
+      if (x[22:0] == 0)
+        return x[31] ? 0 : 1;
+      return x[31] ? 3 : 2;
+    endfunction
+
+    function bit [31:0] subnormal(bit sign);
+      bit [22:0] mantissa;
+      case (pick(8))
+        0:       mantissa = 23'h00_0001;
+        1:       mantissa = 23'h7F_FFFF;
+        default: mantissa = 23'(next());
+      endcase
+      if (mantissa == 0)
+        mantissa = 23'h00_0001;
+      return {sign, 8'd0, mantissa};
+    endfunction
+
+    // A quarter just above the smallest normal, the rest from 2^-22 to 4.
+    function bit [31:0] small_normal(bit sign);
+      bit [31:0] x;
+      if (pick(4) == 0)
+        return {sign, 8'(1 + pick(3)), 23'(next())};
+      x = fp32_from_real($pow(2.0, 2.0 - 24.0 * uniform()));
+      return {sign, x[30:0]};
+    endfunction
+
+    function bit [31:0] zero_value(int kind);
+      case (kind)
+        0:       return 32'h8000_0000;
+        1:       return 32'h0000_0000;
+        2:       return subnormal(1'b0);
+        default: return subnormal(1'b1);
+      endcase
+    endfunction
+
+    // Blocks 0 to 7. Slot j = (k + r + n) mod 8 holds zero kind j for j < 4,
+    // so that every score position meets every kind once in these blocks.
+    // The other slots follow the shape: 0 adds normals of both signs, 1
+    // negative normals under a positive subnormal, 2 more zeros.
+    function void zero_spread_row(int r, int n, int shape);
+      int j;
+      for (int k = 0; k < 64; k++) begin
+        j = (k + r + n) % 8;
+        if (j < 4)
+          block[r][k] = zero_value(j);
+        else if (shape == 0)
+          block[r][k] = small_normal(j == 5 || (j == 7 && pick(2) == 0));
+        else if (shape == 1)
+          block[r][k] = small_normal(1'b1);
+        else
+          block[r][k] = zero_value(pick(4));
+      end
+    endfunction
+
+    // Blocks 8 to 11, rows at or below zero. Shape 0 is negative normals,
+    // 1 tops out at -0, 2 is all subnormal, 3 tops out at a negative
+    // subnormal, 4 is all -0 and 5 tops out at +0.
+    function void zero_below_row(int r, int n, int shape);
+      int j;
+      for (int k = 0; k < 64; k++) begin
+        j = (k + r + n) % 4;
+        case (shape)
+          0:       block[r][k] = small_normal(1'b1);
+          1:       block[r][k] = (j == 0) ? 32'h8000_0000 : (j == 1) ? subnormal(1'b1) : small_normal(1'b1);
+          2:       block[r][k] = subnormal(j[0]);
+          3:       block[r][k] = (j < 2) ? subnormal(1'b1) : small_normal(1'b1);
+          4:       block[r][k] = 32'h8000_0000;
+          default: block[r][k] = (j == 3) ? small_normal(1'b1) : zero_value(j == 0 ? 1 : j == 1 ? 0 : 3);
+        endcase
+      end
+    endfunction
+
+    // Block n of the zeros run. The row shapes rotate with the row and the
+    // block, so that every tile holds every shape and a row's maximum moves
+    // between negative, zero and positive within a sequence.
+    function void zero_block(int n);
+      int spread [4] = '{0, 1, 2, 1};
+      int below  [8] = '{0, 1, 2, 0, 3, 4, 5, 0};
+      int i;
+      int t;
+      for (int r = 0; r < ROWS; r++) begin
+        i = r % TILE_ROWS;
+        t = r / TILE_ROWS;
+        if (n < 8)
+          zero_spread_row(r, n, spread[(i + t + n) % 4]);
+        else
+          zero_below_row(r, n, below[(i + t + n) % 8]);
+      end
+    endfunction
+
   endclass
 
   // --------------------------------------------------------------------------
