@@ -102,9 +102,13 @@ last run passed in 1,063 s.
 - The tile's store bypass of the running maximum never fires at LANES = 8
   (top mutant 0), so it is logic that the function does not use. Its
   removal is an RTL change and needs a new layout.
-- The testbench puts -0 and subnormal scores in one row only (row 59, at
-  tile 7); two wider mutated copies were simulated against a stimulus with
-  them at every lane and position, but that stimulus is not in the bench.
+- The testbench test zeros, which puts -0, +0 and subnormals of both signs
+  at every score position of every tile and tops rows with each of them,
+  came after release 1.0. Release 1.0's own runs had them in one row of the
+  committed case files only. On a copy of the RTL in which every lane's
+  canonicalization passes -0 and subnormals through, every test still
+  passes, because the subtract and the maximum's key order already take them
+  as zero; on a copy that turns them into -inf, zeros and edge fail.
 - The sign-off command's rtl check, the RTL against the synthesized
   netlist, is not a full proof: 341 of the tile's 9,866 compare points and
   82 of the top's 73,163 rest on 20,000 random cycles. Its equiv check
