@@ -105,7 +105,9 @@ last run passed in 1,063 s.
 - The testbench test zeros, which puts -0, +0 and subnormals of both signs
   at every score position of every tile and tops rows with each of them,
   came after release 1.0. Release 1.0's own runs had them in one row of the
-  committed case files only. On a copy of the RTL in which every lane's
+  committed case files only. The sign-off bench, coverage, mutants and
+  gatesim checks pass with it on both levels, gatesim on the release's
+  synthesized and final netlists, and the same seven mutants survive. On a copy of the RTL in which every lane's
   canonicalization passes -0 and subnormals through, every test still
   passes, because the subtract and the maximum's key order already take them
   as zero; on a copy that turns them into -inf, zeros and edge fail.
