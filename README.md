@@ -73,8 +73,9 @@ The RTL is frozen: the outline derived from the synthesized areas (a
 the specification's section on RTL freeze, and a later RTL change needs a
 reason from a report, a review or a failing test.
 
-`make ci`, the test command, runs on a clean checkout at every landing; its
-last run passed in 1,063 s.
+`make ci`, the test command, passed in 1,088 s in a clean clone of commit
+`4084128` with an empty home folder, with the zeros test in its function
+checks.
 
 ## What is open
 
