@@ -653,12 +653,12 @@ tile pin plus view latency, from that mean  within +/-30 ps        within +/-30 
 RAM clock ahead of its driving registers    20 to 65 ps            10 to 40 ps
 =========================================== ====================== ==================
 
-The RAM clock pins are taken off the tree while it is built and then tapped
-from it, each through a buffer beside the pin, about 60 ps ahead of the
-registers that drive their inputs. A tap can only join the tree where a net
-runs near the RAM, so the lead varies from RAM to RAM, and at FF the rest of
-the RAMs' 50 ps hold time is met by hold cells at their inputs. The read data
-gets the lead back.
+The RAM clocks are taken off the tree while it is built and then tapped
+from it, each through its own clock gate beside the RAM's clock pin, about
+60 ps ahead of the registers that drive the RAM's inputs (section 10.3). A tap
+can only join the tree where a net runs near the RAM, so the lead varies from
+RAM to RAM, and at FF the rest of the RAMs' 50 ps hold time is met by hold
+cells at their inputs. The read data gets the lead back.
 
 Clock gating
 ------------
@@ -672,6 +672,116 @@ and control signals and the tile's reset stage are clocked from the ungated
 branch. Every enable comes from a register one cycle ahead and is forced open
 while reset is asserted, so that reset reaches every flop. At least 92% of
 the flops are behind a gate.
+
+Score buffer clock gates
+------------------------
+
+Each score buffer is clocked through its own ``smx_clock_gate`` inside
+``smx_score_ram``, so that a RAM's clock pin toggles only in a cycle with a
+read or a write. The kit's RAM view charges 1.345 pJ to every clock edge,
+about 3.2 mW per RAM at 1.18 GHz, whether or not the RAM is selected. With a
+free-running clock the sixteen RAMs drew 52.9 to 55.3 mW at every load in
+release 1.0 (typical view, an estimate), which put the block's idle and
+decode power at 25.0% and 41.2% of full load. The gates were added after RTL
+freeze for this reason (section 14).
+
+The gate's enable and test enable are given below. The RAM's own chip enable
+``ce`` is driven as before, so the gate adds no state and no cycle.
+
+============== ======================================= ===============================
+Gate pin       Driven by                               Source registers
+============== ======================================= ===============================
+``CLK``        a net of the ``core_clk`` register tree (tap, see below)
+``ENA``        ``ce`` and ``core_rst_q``               ``wr_load`` (feeder's last
+                                                       distribution slice), ``issue_q``
+                                                       and ``half_q`` of the buffer
+                                                       control, the top's reset stage
+``SE``         ``scan_en``                             port
+============== ======================================= ===============================
+
+At LANES = 8 a tile's two RAMs are each selected in every cycle of a block
+at full rate, one being written while the other is read. Full-load RAM power
+is therefore unchanged by the gates. A RAM is idle, and its gate closed,
+when no block is in flight, and in every block in which its tile's row slice
+is not valid, because such words are neither written nor read.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The enable is two gate levels behind registers of the top's tree, and the
+gate latches it while ``CLK`` is low. Because the gate stands ahead of the
+RAM by the tap's lead, its clock edge comes earlier than the launching
+registers' edge by the lead plus the gate's own delay. The enable's setup
+budget at SS is derived in the next table from the ICGx2 view (ENA setup 58
+to 61 ps, ``CLK`` to ``GCLK`` 25 to 35 ps at the RAM pin's load).
+
+=========================================== ===========
+Item                                        SS (ps)
+=========================================== ===========
+period                                      847
+uncertainty                                 -25
+RAM clock lead, at most                     -65
+gate delay, ``CLK`` to ``GCLK``             -35
+enable setup at ``ENA``                     -61
+available to clock to Q, logic and wire     661
+=========================================== ===========
+
+A register's clock to Q is about 60 ps at SS, the AND and OR levels about
+40 ps, and the route from the buffer control or the feeder's last slice to
+the RAM column at most 300 um, so the enable is timed with more than 400 ps
+to spare before the 5% derates. Hold at ``ENA`` is met by construction,
+because the gate's edge comes at least 45 ps ahead of the launching
+registers' edge and the view's hold times at ``ENA`` are negative. The
+enable is a single-clock path in ``core_clk`` and needs no exception.
+
+Placement and tree balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate is placed 2 um west of its RAM's clock pin, on the RAM's
+tile-facing edge (M4), so that ``GCLK`` is a few microns of wire with one
+load. The gate takes the place that the tap buffer held in release 1.0, and
+the RAM clock still passes exactly one cell between the register tree and
+the RAM. The tree builder sees no gate of a RAM. The gates' ``CLK`` pins are
+taken off the tree while it is built, and each is then joined to the tree
+net that brings its RAM's clock pin closest to the lead of the table in
+section 10.1, measured through the gate at SS and FF. The tile clock pins and
+the registers that drive and capture the RAMs stay balanced to the top's
+mean arrival as before, so the gates move no other clock.
+
+RAM hold and read data
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RAMs' setup and hold of 50 ps at ``ce``, ``we``, ``addr_in`` and
+``wd_in`` are measured at the RAM's clock pin, behind the gate, and the lead
+of 20 to 65 ps at SS and 10 to 40 ps at FF covers them as in release 1.0,
+with hold cells at the inputs for the rest at FF. The read data leaves the
+RAM 218 ps after its clock pin (typical view, with the 5% derates) and is
+captured in the tile input register, whose clock comes from the tile pin,
+so the read path gains the lead at both corners. The gate delay is part of
+the tapped arrival, not an addition to it.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+In mode ``shift`` the gate's test enable is 1 and every RAM is clocked at
+100 MHz, as in release 1.0. RAM contents are not part of any chain, and the
+shift mode's constraints time the RAM pins as the functional mode does. In
+capture (``scan_en`` at 0) the enable comes from the shifted-in state of the
+source registers.
+
+Reset
+~~~~~
+
+``core_rst_q`` closes every RAM gate, so no RAM is clocked while the logic
+that drives it is in reset. After ``core_rst_n`` is asserted,
+``core_rst_q`` is 0 from edge 3 and the top's registers are reset from
+edge 4 (section 9.2). The gates pass no edge from edge 4, the edge at which
+``wr_load`` and ``issue_q`` still hold their values from before the reset,
+until the reset is released. When ``core_rst_q`` returns to 1 the source
+registers are already cleared, so the gates stay closed until the first
+write of the next block. A core reset in mid-block therefore leaves the RAM
+contents partly written, which no later read can see, because every read of a
+block follows its own 64 writes.
 
 Scan
 ----
@@ -892,3 +1002,16 @@ The die's bounding box is 522.72 x 522.72 um (273,236 um2), of which the L
 outside the notch is 204,927 um2. The box cannot shrink in this arrangement,
 because two stacked cluster rows with the strip and the channel fix the
 south arm's height, and the north-west quarter keeps its spare room.
+
+Changes after freeze
+--------------------
+
+The changes to the RTL after freeze are listed below with their reasons.
+
+========= ======================================== ================================================
+Release   Change                                   Reason
+========= ======================================== ================================================
+1.1       a clock gate in front of each score      power record of release 1.0: the RAMs drew
+          buffer, inside ``smx_score_ram``         52.9 to 55.3 mW at every load because their
+          (section 10.3)                           clock pins toggled in every cycle
+========= ======================================== ================================================
