@@ -209,147 +209,179 @@ module smx_top
   // Score buffers
   // ---------------------------------------------------------------------------
   smx_score_ram u_buf_0_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[0][0]),
-    .we    (ram_we[0][0]),
-    .addr  (ram_addr[0][0]),
-    .wdata (wr_word[0]),
-    .rdata (ram_rdata[0][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0][0]),
+    .we      (ram_we[0][0]),
+    .addr    (ram_addr[0][0]),
+    .wdata   (wr_word[0]),
+    .rdata   (ram_rdata[0][0])
   );
 
   smx_score_ram u_buf_0_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[0][1]),
-    .we    (ram_we[0][1]),
-    .addr  (ram_addr[0][1]),
-    .wdata (wr_word[0]),
-    .rdata (ram_rdata[0][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0][1]),
+    .we      (ram_we[0][1]),
+    .addr    (ram_addr[0][1]),
+    .wdata   (wr_word[0]),
+    .rdata   (ram_rdata[0][1])
   );
 
   smx_score_ram u_buf_1_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[1][0]),
-    .we    (ram_we[1][0]),
-    .addr  (ram_addr[1][0]),
-    .wdata (wr_word[1]),
-    .rdata (ram_rdata[1][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1][0]),
+    .we      (ram_we[1][0]),
+    .addr    (ram_addr[1][0]),
+    .wdata   (wr_word[1]),
+    .rdata   (ram_rdata[1][0])
   );
 
   smx_score_ram u_buf_1_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[1][1]),
-    .we    (ram_we[1][1]),
-    .addr  (ram_addr[1][1]),
-    .wdata (wr_word[1]),
-    .rdata (ram_rdata[1][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1][1]),
+    .we      (ram_we[1][1]),
+    .addr    (ram_addr[1][1]),
+    .wdata   (wr_word[1]),
+    .rdata   (ram_rdata[1][1])
   );
 
   smx_score_ram u_buf_2_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[2][0]),
-    .we    (ram_we[2][0]),
-    .addr  (ram_addr[2][0]),
-    .wdata (wr_word[2]),
-    .rdata (ram_rdata[2][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[2][0]),
+    .we      (ram_we[2][0]),
+    .addr    (ram_addr[2][0]),
+    .wdata   (wr_word[2]),
+    .rdata   (ram_rdata[2][0])
   );
 
   smx_score_ram u_buf_2_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[2][1]),
-    .we    (ram_we[2][1]),
-    .addr  (ram_addr[2][1]),
-    .wdata (wr_word[2]),
-    .rdata (ram_rdata[2][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[2][1]),
+    .we      (ram_we[2][1]),
+    .addr    (ram_addr[2][1]),
+    .wdata   (wr_word[2]),
+    .rdata   (ram_rdata[2][1])
   );
 
   smx_score_ram u_buf_3_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[3][0]),
-    .we    (ram_we[3][0]),
-    .addr  (ram_addr[3][0]),
-    .wdata (wr_word[3]),
-    .rdata (ram_rdata[3][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[3][0]),
+    .we      (ram_we[3][0]),
+    .addr    (ram_addr[3][0]),
+    .wdata   (wr_word[3]),
+    .rdata   (ram_rdata[3][0])
   );
 
   smx_score_ram u_buf_3_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[3][1]),
-    .we    (ram_we[3][1]),
-    .addr  (ram_addr[3][1]),
-    .wdata (wr_word[3]),
-    .rdata (ram_rdata[3][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[3][1]),
+    .we      (ram_we[3][1]),
+    .addr    (ram_addr[3][1]),
+    .wdata   (wr_word[3]),
+    .rdata   (ram_rdata[3][1])
   );
 
   smx_score_ram u_buf_4_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[4][0]),
-    .we    (ram_we[4][0]),
-    .addr  (ram_addr[4][0]),
-    .wdata (wr_word[4]),
-    .rdata (ram_rdata[4][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[4][0]),
+    .we      (ram_we[4][0]),
+    .addr    (ram_addr[4][0]),
+    .wdata   (wr_word[4]),
+    .rdata   (ram_rdata[4][0])
   );
 
   smx_score_ram u_buf_4_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[4][1]),
-    .we    (ram_we[4][1]),
-    .addr  (ram_addr[4][1]),
-    .wdata (wr_word[4]),
-    .rdata (ram_rdata[4][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[4][1]),
+    .we      (ram_we[4][1]),
+    .addr    (ram_addr[4][1]),
+    .wdata   (wr_word[4]),
+    .rdata   (ram_rdata[4][1])
   );
 
   smx_score_ram u_buf_5_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[5][0]),
-    .we    (ram_we[5][0]),
-    .addr  (ram_addr[5][0]),
-    .wdata (wr_word[5]),
-    .rdata (ram_rdata[5][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[5][0]),
+    .we      (ram_we[5][0]),
+    .addr    (ram_addr[5][0]),
+    .wdata   (wr_word[5]),
+    .rdata   (ram_rdata[5][0])
   );
 
   smx_score_ram u_buf_5_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[5][1]),
-    .we    (ram_we[5][1]),
-    .addr  (ram_addr[5][1]),
-    .wdata (wr_word[5]),
-    .rdata (ram_rdata[5][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[5][1]),
+    .we      (ram_we[5][1]),
+    .addr    (ram_addr[5][1]),
+    .wdata   (wr_word[5]),
+    .rdata   (ram_rdata[5][1])
   );
 
   smx_score_ram u_buf_6_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[6][0]),
-    .we    (ram_we[6][0]),
-    .addr  (ram_addr[6][0]),
-    .wdata (wr_word[6]),
-    .rdata (ram_rdata[6][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[6][0]),
+    .we      (ram_we[6][0]),
+    .addr    (ram_addr[6][0]),
+    .wdata   (wr_word[6]),
+    .rdata   (ram_rdata[6][0])
   );
 
   smx_score_ram u_buf_6_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[6][1]),
-    .we    (ram_we[6][1]),
-    .addr  (ram_addr[6][1]),
-    .wdata (wr_word[6]),
-    .rdata (ram_rdata[6][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[6][1]),
+    .we      (ram_we[6][1]),
+    .addr    (ram_addr[6][1]),
+    .wdata   (wr_word[6]),
+    .rdata   (ram_rdata[6][1])
   );
 
   smx_score_ram u_buf_7_0 (
-    .clk   (core_clk),
-    .ce    (ram_ce[7][0]),
-    .we    (ram_we[7][0]),
-    .addr  (ram_addr[7][0]),
-    .wdata (wr_word[7]),
-    .rdata (ram_rdata[7][0])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[7][0]),
+    .we      (ram_we[7][0]),
+    .addr    (ram_addr[7][0]),
+    .wdata   (wr_word[7]),
+    .rdata   (ram_rdata[7][0])
   );
 
   smx_score_ram u_buf_7_1 (
-    .clk   (core_clk),
-    .ce    (ram_ce[7][1]),
-    .we    (ram_we[7][1]),
-    .addr  (ram_addr[7][1]),
-    .wdata (wr_word[7]),
-    .rdata (ram_rdata[7][1])
+    .clk     (core_clk),
+    .rst_n   (core_rst_q),
+    .scan_en (scan_en),
+    .ce      (ram_ce[7][1]),
+    .we      (ram_we[7][1]),
+    .addr    (ram_addr[7][1]),
+    .wdata   (wr_word[7]),
+    .rdata   (ram_rdata[7][1])
   );
 
   // ---------------------------------------------------------------------------
