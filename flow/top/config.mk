@@ -70,10 +70,12 @@ top.SETUP_SLACK_MARGIN := 0
 # Clock tree
 # ----------------------------------------------------------------------------
 # RAM_CLOCK_LEAD is how far each RAM's clock runs ahead of the registers that
-# drive it, at SS and FF. RAM_TAP_DELAY is the guessed delay of a tap at SS
+# drive it, at SS and FF. RAM_GATE_CELL replaces the RAM clock gates of the
+# RTL, because an ICGx2 takes about 100 ps at SS into a RAM's 25 fF clock pin
+# and an ICGx5 about 50. RAM_TAP_DELAY is the guessed delay of that gate at SS
 # and FF, by which the nets are ranked; the best RAM_TAP_TRIES are timed.
 top.cts.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS \
-                    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW RAM_CLOCK_LEAD RAM_TAP_BUFFER \
+                    CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW RAM_CLOCK_LEAD RAM_GATE_CELL \
                     RAM_TAP_DELAY RAM_TAP_REACH RAM_TAP_TRIES SCAN_CHAINS SETUP_SLACK_MARGIN \
                     HOLD_SLACK_MARGIN HOLD_DONT_USE HOLD_CELLS TIMING_CORNERS
 
@@ -89,8 +91,8 @@ top.CTS_CLUSTER_SIZE     := 20
 top.CTS_CLUSTER_DIAMETER := 20
 top.CTS_MAX_SKEW         := 40
 top.RAM_CLOCK_LEAD       := 60
-top.RAM_TAP_BUFFER       := BUFx4_ASAP7_75t_L
-top.RAM_TAP_DELAY        := 30 18
+top.RAM_GATE_CELL        := ICGx5_ASAP7_75t_L
+top.RAM_TAP_DELAY        := 45 28
 top.RAM_TAP_TRIES        := 6
 top.RAM_TAP_REACH        := 40
 top.HOLD_SLACK_MARGIN    := 5

@@ -18,11 +18,20 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 run_hook cts
 
 # ----------------------------------------------------------------------------
-# RAM clock pins off the tree
+# RAM clock gates off the tree
 # ----------------------------------------------------------------------------
-# The tree builder would put the RAMs on its macro tree with the tiles and
-# clock them far ahead of their registers. They are taken off here and
-# tapped from the register tree once it stands.
+# The tree builder would put the RAM gates on its leaves with the registers
+# and clock the RAMs far from them. Each gate is moved beside its RAM's clock
+# pin and taken off the tree here, and tapped from the register tree once it
+# stands. The RTL's gate is sized for a few flops, and the RAM's clock pin is
+# 25 fF, so the gate is swapped for a stronger one of the same function.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set dbu             [$block getDbUnitsPerMicron]
+set ram_gate_master [[ord::get_db] findMaster $::env(RAM_GATE_CELL)]
 set rams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
@@ -30,8 +39,21 @@ foreach inst [$block getInsts] {
   }
 }
 foreach ram $rams {
-  [$ram findITerm clk] disconnect
+  set gate [[[[$ram findITerm clk] getNet] getFirstOutput] getInst]
+  set ::ram_gate($ram) $gate
+  $gate swapMaster $ram_gate_master
+  [$gate findITerm CLK] disconnect
+  lassign [pin_center [$ram findITerm clk]] x y
+  set ram_box [$ram getBBox]
+  if {$x < ([$ram_box xMin] + [$ram_box xMax]) / 2} {
+    set x [expr {$x - 2 * $dbu - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {$x + 2 * $dbu}]
+  }
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -74,15 +96,10 @@ while {[llength $frontier]} {
   set frontier $further
 }
 
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Each RAM clock gets a buffer of its own beside its pin, fed from a net of
-# the tree. Nets are ranked by their driver's arrival plus a nominal buffer
-# delay against the lead at each corner, with a penalty for distance beyond
-# the reach, and those over twice the reach away are left out. The best few
+# Each RAM's gate is fed from a net of the tree. Nets are ranked by their
+# driver's arrival plus a nominal gate delay against the lead at each corner,
+# with a penalty for distance beyond the reach, and those over twice the reach
+# away are left out. The best few
 # are then tried in turn and timed, because the wire to a trunk's nearest
 # point makes the guess miss by tens of picoseconds.
 proc tap_guess {net ram targets} {
@@ -114,17 +131,8 @@ proc tap_error {ram targets} {
 }
 
 proc tap_ram {ram targets} {
-  set block  [ord::get_db_block]
-  set name   [string map {. _} [$ram getName]]
-  set master [[ord::get_db] findMaster $::env(RAM_TAP_BUFFER)]
-  set buffer [odb::dbInst_create $block $master ${name}_clock_tap]
-  set net    [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  [$ram findITerm clk] connect $net
-  lassign [pin_center [$ram findITerm clk]] x y
-  $buffer setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron] - [$master getWidth]}] $y
-  $buffer setPlacementStatus PLACED
+  set gate $::ram_gate($ram)
+  set clock_pin [$gate findITerm CLK]
 
   set ranked {}
   foreach candidate $::tree_nets {
@@ -136,16 +144,16 @@ proc tap_ram {ram targets} {
   set best ""
   foreach entry [lrange [lsort -real -index 1 $ranked] 0 [expr {$::env(RAM_TAP_TRIES) - 1}]] {
     set candidate [lindex $entry 0]
-    [$buffer findITerm A] connect $candidate
+    $clock_pin connect $candidate
     estimate_parasitics -placement
     set error [tap_error $ram $targets]
     if {$best eq "" || $error < $best_error} {
       set best $candidate
       set best_error $error
     }
-    [$buffer findITerm A] disconnect
+    $clock_pin disconnect
   }
-  [$buffer findITerm A] connect $best
+  $clock_pin connect $best
   return $best_error
 }
 
