@@ -29,6 +29,9 @@ RAM = "fakeram7_64x256"
 RAMS = 16
 TILE = "smx_tile"
 SCOPE = "smx_power_tb/bench/dut"
+CLOCK = "core_clk"
+RAM_NAMES = [f"u_buf_{tile}_{half}.u_ram" for tile in range(TILES) for half in (0, 1)]
+SHOWN_RAMS = [f"u_buf_{tile}_0.u_ram" for tile in (IDLE_TILE, BUSY_TILE)]
 
 NUMBER = r"([-\d.eE+]+)"
 
@@ -65,15 +68,17 @@ def check_complete(stage, design):
 # ----------------------------------------------------------------------------
 # Activity
 # ----------------------------------------------------------------------------
-def write_sources(layout, work):
+def read_module(netlist, name):
+    parsed = scan_shift.parse_netlist(netlist)
+    if name not in parsed:
+        raise CannotRun(f"{netlist} holds no module {name}")
+    return parsed[name]
+
+
+def write_sources(top, layout, work):
     """File list of the bench around the routed top with the routed tile in
     each tile slot, and the cell shim that both netlists need."""
-    modules = {}
-    for name in ("smx_top", TILE):
-        parsed = scan_shift.parse_netlist(layout / f"{name}.v")
-        if name not in parsed:
-            raise CannotRun(f"{layout / f'{name}.v'} holds no module {name}")
-        modules[name] = parsed[name]
+    modules = {"smx_top": top, TILE: read_module(layout / f"{TILE}.v", TILE)}
     cell_types = set()
     for module in modules.values():
         cell_types.update(cell for cell, _ in module.instances.values() if cell not in modules)
@@ -115,6 +120,107 @@ def simulate(load, sources, work, timeout):
     if not vcd.is_file():
         raise CannotRun(f"{load}: no activity file {vcd}")
     return vcd
+
+
+# ----------------------------------------------------------------------------
+# RAM clock pins
+# ----------------------------------------------------------------------------
+def ram_clock_nets(top):
+    """Net on the clock pin of each RAM in the simulated top netlist."""
+    nets = {}
+    for name in RAM_NAMES:
+        cell, pins = top.instances.get(name, (None, {}))
+        if cell != RAM:
+            raise CannotRun(f"no {RAM} instance {name} in the top netlist")
+        net = pins.get("clk", [])
+        if len(net) != 1 or net[0].startswith("const:"):
+            raise CannotRun(f"clock pin of {name} is not on a net in the top netlist")
+        nets[name] = net[0]
+
+    # Stop on a net that reaches only the RAM pin. Nothing drives it, so the
+    # dump would hold the simulator's default level for it.
+    users = {net: 0 for net in nets.values()}
+    for cell, pins in top.instances.values():
+        for bits in pins.values():
+            for bit in bits:
+                if bit in users:
+                    users[bit] += 1
+    ports = {bit for port in top.ports for bit in top.port_bits(port)}
+    aliases = {bit for pair in top.assigns for bit in pair}
+    for name, net in nets.items():
+        if users[net] < 2 and net not in ports and net not in aliases:
+            raise CannotRun(f"net {net} on the clock pin of {name} is not found elsewhere in the top netlist")
+    return nets
+
+
+def ram_clock_rates(load, vcd, nets):
+    """Transitions per core clock cycle and share of cycles with a rising
+    edge of each RAM clock net, from the dump that the power run reads."""
+    wanted = set(nets.values()) | {CLOCK}
+    target = SCOPE.split("/")
+    scope = []
+    codes = {}
+    with open(vcd, errors="replace") as handle:
+
+        # Declarations of the top's own scope
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$enddefinitions":
+                break
+            if words[0] == "$scope":
+                scope.append(words[2])
+            elif words[0] == "$upscope":
+                scope.pop()
+            elif words[0] == "$var" and scope == target and words[2] == "1":
+                reference = words[4].lstrip("\\")
+                if len(words) == 7 and words[5].startswith("["):
+                    reference += words[5]
+                if reference in wanted:
+                    codes.setdefault(words[3], []).append(reference)
+
+        # Value changes
+        levels = dict.fromkeys(codes, "x")
+        counts = {code: [0, 0] for code in codes}
+        settled = set()
+        for line in handle:
+            value = line[0]
+            if value not in "01xXzZ":
+                continue
+            code = line[1:].strip()
+            if code not in levels:
+                continue
+            if value in "01":
+                settled.add(code)
+                if levels[code] in "01" and value != levels[code]:
+                    counts[code][0] += 1
+                    counts[code][1] += value == "1"
+            levels[code] = value
+
+    # Edges are counted only between known levels, so the first value of the
+    # dump and any stretch at X or Z add none.
+    found = {}
+    for code, references in codes.items():
+        for reference in references:
+            found[reference] = (counts[code], code in settled)
+    for net in sorted(wanted):
+        if net not in found:
+            raise CannotRun(f"{load}: {vcd} has no activity of net {net} in {SCOPE}")
+    clock_transitions, clock_rises = found[CLOCK][0]
+    if clock_rises == 0:
+        raise CannotRun(f"{load}: {CLOCK} does not toggle in {vcd}")
+
+    # Cycles are half the transitions of core_clk in the same dump, so a RAM
+    # clocked in every cycle shows exactly 2.0.
+    cycles = clock_transitions / 2
+    rates = {}
+    for name, net in nets.items():
+        (transitions, rises), known = found[net]
+        if not known:
+            raise CannotRun(f"{load}: net {net} on the clock pin of {name} never has a known level in {vcd}")
+        rates[name] = (transitions / cycles, rises / clock_rises)
+    return {"cycles": cycles, "rates": rates}
 
 
 # ----------------------------------------------------------------------------
@@ -242,10 +348,14 @@ def main():
         timed("copy layout", snapshot, files, layout)
         check_complete(stage, "smx_top")
 
+        # RAM clock nets
+        top_netlist = timed("top netlist", read_module, layout / "smx_top.v", "smx_top")
+        ram_nets = ram_clock_nets(top_netlist)
+
         # Activity of each load
         vcds = dict(given)
         if len(given) < len(LOADS):
-            sources = timed("netlists and cell shim", write_sources, layout, work)
+            sources = timed("netlists and cell shim", write_sources, top_netlist, layout, work)
             with ThreadPoolExecutor(max_workers=args.jobs) as pool:
                 jobs = {load: pool.submit(timed, f"bench {load}", simulate, load, sources, work / load, args.timeout)
                         for load in LOADS if load not in given}
@@ -253,6 +363,12 @@ def main():
         for load, path in vcds.items():
             if not path.is_file():
                 raise CannotRun(f"missing activity file {path}")
+
+        # RAM clock rates of each load
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            jobs = {load: pool.submit(timed, f"RAM clocks {load}", ram_clock_rates, load, vcds[load], ram_nets)
+                    for load in LOADS}
+            clocks = {load: job.result() for load, job in jobs.items()}
 
         # Power of each load on the top and on both measured tiles
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -291,6 +407,18 @@ def main():
     print(f"Tiles are {TILES} times the mean of tiles {BUSY_TILE} and {IDLE_TILE} at full and idle load, "
           f"and tile {BUSY_TILE} plus {TILES - 1} times tile {IDLE_TILE} at decode.")
     print("RAM power comes from the macro's typical Liberty, whose tables are flat, so it is an estimate.")
+
+    print()
+    print("RAM clock pins, transitions per cycle / share of cycles clocked")
+    print(f"{'load':<8}{'cycles':>9}" + "".join(f"{name.split('.')[0]:>17}" for name in SHOWN_RAMS)
+          + f"{f'mean of {RAMS}':>17}")
+    for load in LOADS:
+        rates = clocks[load]["rates"]
+        shown = [rates[name] for name in SHOWN_RAMS]
+        mean = tuple(sum(rate[index] for rate in rates.values()) / RAMS for index in (0, 1))
+        print(f"{load:<8}{clocks[load]['cycles']:>9.0f}"
+              + "".join(f"{f'{rate:.3f} / {100 * share:.1f}%':>17}" for rate, share in shown + [mean]))
+    print(f"Rates are read on the RAM clock nets of the simulated netlist, against {CLOCK} in the same dump.")
 
     print()
     print(f"{'ratio':<34}{'value':>8}{'limit':>8}  verdict")
