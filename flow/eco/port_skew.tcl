@@ -192,7 +192,9 @@ proc iterm_pin {iterm} {
 # Clock input pins from a register up its tree: the register's own, that of
 # each buffer above it, and that of the clock gate or other cell at which the
 # buffers end. Moving one of them to another net of the same clock signal
-# shifts everything below it.
+# shifts everything below it. With ECO_SKEW_ABOVE_GATES the walk goes on
+# through clock gates to the clock's root, so that a trunk whose routed wire
+# came out late can move with every register below it.
 proc movable_pins {iterm} {
   set pins [list $iterm]
   while {1} {
@@ -212,11 +214,15 @@ proc movable_pins {iterm} {
       break
     }
     lappend pins $iterm
-    if {![is_buffer $inst]} {
+    if {![is_buffer $inst] && !($::eco_above_gates && [is_clock_gate $inst])} {
       break
     }
   }
   return $pins
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
 }
 
 # Nets that a buffer's input pin drives through it and the buffers below,
@@ -263,7 +269,8 @@ proc port_pins_below {iterm entry} {
         set load_name [get_full_name [get_cells [$load_inst getName]]]
         if {[dict exists $entry offsets $load_name]} {
           lappend pins [list $load_name [iterm_pin $load]]
-        } elseif {[is_buffer $load_inst]} {
+        } elseif {[is_buffer $load_inst] ||
+                  ($::eco_above_gates && [is_clock_gate $load_inst] && [sta::is_clock [iterm_pin $load]])} {
           lappend further [[$load_inst getFirstOutput] getNet]
         }
       }
@@ -337,6 +344,7 @@ proc net_slew {net} {
 # earlier move brought within the aim is passed by. The list of changes is
 # returned.
 proc pull_port_registers {skew aim_share reach tries slew_limit buffers} {
+  set ::eco_above_gates [expr {[info exists ::env(ECO_SKEW_ABOVE_GATES)] && $::env(ECO_SKEW_ABOVE_GATES)}]
   array unset ::clock_classes
   set block   [ord::get_db_block]
   set changes {}
@@ -400,12 +408,18 @@ proc pull_port_registers {skew aim_share reach tries slew_limit buffers} {
           $movable disconnect
           $movable connect $net
           if {$after < $before && $slew <= $slew_limit} {
-            lappend options [list move $after $before $movable $candidate]
+            lappend options [list move $after $before $movable $candidate [llength $below]]
           }
         }
-        if {[llength $options] && [lindex [lsort -real -index 1 $options] 0 1] <= $aim} {
+        if {!$::eco_above_gates && [llength $options] && [lindex [lsort -real -index 1 $options] 0 1] <= $aim} {
           break
         }
+      }
+
+      # Above the gates, the move within the aim that carries the most port
+      # registers goes first, since it mends a late trunk at its root.
+      if {$::eco_above_gates} {
+        set options [lsort -integer -decreasing -index 5 $options]
       }
 
       # Driver of its net resized

@@ -121,7 +121,7 @@ top.ROUTING_ADJUSTMENT      := 0.25
 top.eco.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
                     CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS SCAN_CHAINS CLOCK_TREE_BUILT \
                     TIMING_CORNERS ECO_SKEW_LIMIT ECO_SKEW_AIM ECO_SKEW_REACH ECO_SKEW_TRIES ECO_CLOCK_SLEW \
-                    ECO_SKEW_BUFFERS ECO_SKEW_ROUNDS ECO_SKEW_HELD_PORTS
+                    ECO_SKEW_BUFFERS ECO_SKEW_ROUNDS ECO_SKEW_HELD_PORTS ECO_SKEW_ABOVE_GATES
 
 top.ECO_SKEW_LIMIT      := 5
 top.ECO_SKEW_AIM        := 3.5
@@ -132,6 +132,12 @@ top.ECO_SKEW_BUFFERS    := BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
                            BUFx12_ASAP7_75t_L
 top.ECO_SKEW_ROUNDS     := 2
 top.ECO_SKEW_HELD_PORTS := scan_en scan_in[*]
+
+# A trunk can route far longer than the tree builder's estimate where it
+# must pass round a tile, which made a whole branch of port registers about
+# 50 ps late. The pull may therefore move clock pins above the clock gates,
+# up to the clock's root.
+top.ECO_SKEW_ABOVE_GATES := 1
 
 # ----------------------------------------------------------------------------
 # Hand-off and timing by mode
