@@ -90,7 +90,7 @@ layout_env = $(call level_env,$(1),$(2)) \
              FLOW_HOOKS='$(LAYOUT_HOOKS)'
 
 # $(1) level, $(2) stage
-stage_env = $(foreach name,$($(1).$(2).settings),$(name)='$($(1).$(name))')
+stage_env = $(foreach name,$($(1).$(2).settings),$(name)='$(or $($(1).$(2).$(name)),$($(1).$(name)))')
 
 synth_env = SYNTH_RTL='$($(1).rtl)' \
             SYNTH_BLACKBOXES='$($(1).blackboxes)' \

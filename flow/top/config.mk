@@ -139,6 +139,15 @@ top.ECO_SKEW_HELD_PORTS := scan_en scan_in[*]
 # up to the clock's root.
 top.ECO_SKEW_ABOVE_GATES := 1
 
+# Sign-off read two scan hops in the row statistics 6.3 ps worse in hold at FF
+# than the flow's extraction (-1.1 ps against +5.2 ps), and the score input
+# paths at 0 ps of setup where the flow read +1.7 ps. The input paths still
+# carry hold cells that the route stage sized for the late trunk, before the
+# ECO moved it. The last repair therefore keeps 8 ps of hold and 10 ps of
+# setup in hand, and its setup repair shrinks those cells.
+top.eco.HOLD_SLACK_MARGIN  := 8
+top.eco.SETUP_SLACK_MARGIN := 10
+
 # ----------------------------------------------------------------------------
 # Hand-off and timing by mode
 # ----------------------------------------------------------------------------
