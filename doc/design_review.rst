@@ -11,7 +11,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Rows R1 to R13 come from the first review and rows S1 to S4 from a
 second review of the same plan. Rows C1 to C11 come from a review of the
 revised clock plan, which saw only the requirements and the specification's
-clocking, floorplan and power sections. Where such a row names a section that
+clocking, floorplan and power sections. Rows D1 to D10 come from a review of
+the score buffer clock gates of release 1.1, which saw only the requirements
+and the specification's design, timing, resets, clocking, floorplan and power
+sections with the list of changes after freeze. Where such a row names a section that
 the review did not see, the fix column says where the plan covers it. Each finding, its fix in the plan and the test
 or run that covers it are listed below. The fixes are part of the Louny-SMX
 specification.
@@ -253,6 +256,89 @@ specification.
        crossing, and the constraints bound it by a maximum delay with a
        written reason.
      - sign-off crossings, constrained and exceptions checks
+   * - D1
+     - The gate's enable was not written out. If the read term were shared by
+       all tiles, a decode load with one slice valid would clock 9 RAMs
+       instead of 2 and save 22.2 mW, not 44.4 mW.
+     - moderate
+     - The specification gives the enable of each RAM as an equation. Its
+       write term carries the tile's slice valid of the block being written
+       (``wr_load``) and its read term that of the block being read
+       (``issue_q``).
+     - power_loads_top.py, RAM clock toggle rates of ``u_buf_0_0`` and
+       ``u_buf_5_0`` at decode load (record release-1.1)
+   * - D2
+     - The power section reports standard-cell ratios, which leave the RAMs
+       out, while the new section credits the gates with the block's ratios.
+     - moderate
+     - The specification's ratios stay those of standard cells. The block's
+       ratios with the RAMs (typical view, an estimate) are reported beside
+       them against the same limits, and RAM power has its own line per load.
+     - power_loads_top.py (record release-1.1)
+   * - D3
+     - The expected result was not stated, and whether idle could reach 15%
+       depended on a full-load power that the plan did not give.
+     - moderate
+     - A table gives release 1.0's power by load and the expected power with
+       the gates (full unchanged, idle about 0.05, decode about 0.24).
+     - power_loads_top.py (record release-1.1)
+   * - D4
+     - The enable's spare of 400 ps assumed 300 um from the buffer control,
+       while the farthest RAM column lies over 334 um from the hub, and left
+       out the reset term's buffer tree and up to 40 ps of source skew.
+     - moderate
+     - The budget now carries 40 ps of source skew. The per-tile sources are
+       placed by their loads beside the RAM column, and the layout's worst
+       enable slack is given. The reset term stays on the common reset
+       net, because the layout meets it with margin (record
+       ram-clock-gates).
+     - sign-off slack check at SS, and the enable paths in record
+       ram-clock-gates
+   * - D5
+     - The hold argument at the enable used an SS figure.
+     - minor
+     - The FF figures are stated, and the hold check at FF covers every
+       gate enable.
+     - sign-off slack check at FF
+   * - D6
+     - The read path was said to gain the full lead, although the tile pins
+       may lie 30 ps after the mean, and the RAM timing figures were not
+       marked as estimates.
+     - minor
+     - The read path gains the lead less at most 30 ps. The RAM figures are
+       marked as estimates from the typical-only view.
+     - sign-off slack check (paths that touch the RAMs are estimates)
+   * - D7
+     - The clock gating section still said that every enable comes from a
+       register and is forced open in reset, which the RAM gates break.
+     - minor
+     - That rule is limited to gates in front of flops, and the RAM gates are
+       named as following their own rules.
+     - document only
+   * - D8
+     - Capture with the RAM gates was not specified, nor the scan treatment
+       of the reset stage.
+     - minor
+     - ``core_rst_q`` is a scan flop, so each gate passes the capture edge
+       when the shifted-in ``ce`` and ``core_rst_q`` are 1. The RAM read data
+       must be masked in capture, and ``scan_en`` is static.
+     - scan shift simulation through every chain with the gates open in
+       shift (scan_shift.py). Capture is not simulated.
+   * - D9
+     - Placing the gate 2 um west of the pin holds only for a RAM east of its
+       tile, and in a mirrored cluster that spot lies inside the RAM.
+     - minor
+     - The layout places each gate on the side of the RAM's pin edge, found
+       from the pin's position in the RAM. Every RAM faces its tile.
+     - floorplan check (macros.orientation), clock report of the RAM leads
+   * - D10
+     - The IR-drop check takes each RAM at 2 mW, while the view's clock energy
+       alone gives 3.2 mW to a RAM selected in every cycle.
+     - minor
+     - No change. The requirements fix 2 mW per RAM for the IR-drop check, and
+       the specification now states the difference. The drop was not
+       analysed at 3.5 mW per RAM.
+     - not checked
 
 Checked and found sound
 =======================
@@ -271,3 +357,11 @@ top's mean at FF for any ratio of SS to FF latency between 1.32 and 1.92, the
 RAM lead of 60 ps at SS covers the RAMs' 50 ps hold and the 8 ps hold
 uncertainty, the port setup budgets leave room for registers beside the pins,
 the notch blocks no clock route, and the tile entry gates suit the idle load.
+
+The review of the score buffer clock gates found sound: back-to-back writes
+and reads of the two halves, a half changing from written to read, the block
+boundary with gaps and at LANES = 4, a core reset asserted and released in
+mid-block, the RAM contents after it, the gates opened in shift, the setup
+arithmetic at the enable and at the RAM inputs, the RAM input hold, the read
+path at SS, the clock power of 3.17 mW per RAM, the tree balance and the
+cell margin.

@@ -112,6 +112,12 @@ The top's count is 2,825 cells (5.0%) below its sign-off limit of 56,000
 synthesized cells. Any later RTL change at the top must be weighed against
 this margin, and a flop added to the feeder costs at least two cells.
 
+The score buffer clock gates of release 1.1 add 16 clock gates and 16 AND
+gates. The top then synthesizes to 53,295 cells by the synthesis report,
+125 more than release 1.0's 53,170 by the same report, because the
+mapping of the surrounding logic moved as well. That leaves 2,705 cells
+(4.8%) under the limit.
+
 Layout adds the clock trees, repair buffers and hold buffers. The tile
 gains 2,413 hold buffers (record tile-02) and the top 21,965 (record
 top-06). Most of the top's stand on the score inputs and the feeder's
@@ -669,9 +675,10 @@ or read, while its pipeline is busy, or while m' for a valid row arrives.
 Fine gates on each pipeline register group follow the valid of that group.
 ``smx_tile_ctrl``, the enable registers, the boundary registers of the valid
 and control signals and the tile's reset stage are clocked from the ungated
-branch. Every enable comes from a register one cycle ahead and is forced open
-while reset is asserted, so that reset reaches every flop. At least 92% of
-the flops are behind a gate.
+branch. Every enable of a gate in front of flops comes from a register one
+cycle ahead and is forced open while reset is asserted, so that reset
+reaches every flop. At least 92% of the flops are behind a gate. The gates in
+front of the score buffers follow other rules, given in section 10.3.
 
 Score buffer clock gates
 ------------------------
@@ -679,41 +686,58 @@ Score buffer clock gates
 Each score buffer is clocked through its own ``smx_clock_gate`` inside
 ``smx_score_ram``, so that a RAM's clock pin toggles only in a cycle with a
 read or a write. The kit's RAM view charges 1.345 pJ to every clock edge,
-about 3.2 mW per RAM at 1.18 GHz, whether or not the RAM is selected. With a
-free-running clock the sixteen RAMs drew 52.9 to 55.3 mW at every load in
-release 1.0 (typical view, an estimate), which put the block's idle and
-decode power at 25.0% and 41.2% of full load. The gates were added after RTL
-freeze for this reason (section 14).
+about 3.2 mW per RAM at 1.18 GHz, whether or not the RAM is selected. The
+gates were added after RTL freeze for this reason (section 14).
 
-The gate's enable and test enable are given below. The RAM's own chip enable
-``ce`` is driven as before, so the gate adds no state and no cycle.
+The gate of RAM h of tile t is enabled as follows, where ``ce`` is the RAM's
+own chip enable, driven as before. The gate adds no state and no cycle.
 
-============== ======================================= ===============================
-Gate pin       Driven by                               Source registers
-============== ======================================= ===============================
-``CLK``        a net of the ``core_clk`` register tree (tap, see below)
-``ENA``        ``ce`` and ``core_rst_q``               ``wr_load`` (feeder's last
-                                                       distribution slice), ``issue_q``
-                                                       and ``half_q`` of the buffer
-                                                       control, the top's reset stage
-``SE``         ``scan_en``                             port
-============== ======================================= ===============================
+.. code-block:: none
+
+   write(t, h) = wr_load[t] and (wr_half[t] == h)
+   read(t, h)  = issue_q[t] and (half_q[t] == h)
+   ce(t, h)    = write(t, h) or read(t, h)
+   ENA(t, h)   = ce(t, h) and core_rst_q
+   SE(t, h)    = scan_en
+
+``wr_load[t]`` comes from the feeder's last distribution slice of tile t and
+is 1 only for a beat of a block in which tile t's row slice is valid.
+``issue_q[t]`` and ``half_q[t]`` are the buffer control's copy for tile t,
+and ``issue_q[t]`` is 1 only in a read cycle of a block whose tag has tile
+t's slice valid. ``core_rst_q`` is the top's reset stage. Each source is a
+register of the top's ``core_clk`` tree.
 
 At LANES = 8 a tile's two RAMs are each selected in every cycle of a block
-at full rate, one being written while the other is read. Full-load RAM power
-is therefore unchanged by the gates. A RAM is idle, and its gate closed,
-when no block is in flight, and in every block in which its tile's row slice
-is not valid, because such words are neither written nor read.
+stream at full rate, one being written while the other is read, so the gates
+save nothing at full load. At idle no RAM is selected. At decode load only
+the two RAMs of the tile whose slice is valid are selected. The expected
+power follows in the next table from the release 1.0 power record (TT,
+0.7 V, 25 C, typical RAM view, so an estimate). The specification's ratios
+in section 12 remain those of standard-cell power, which the gates barely
+change. The block's ratios with the RAMs are reported beside them against
+the same limits.
+
+====================================== ========== ========== ==========
+Figure (mW)                            full       idle       decode
+====================================== ========== ========== ==========
+standard cells, release 1.0            200.3      11.0       52.2
+RAMs, release 1.0                      55.3       52.9       53.2
+RAMs selected with the gates           16         0          2
+RAMs with the gates, expected          55.3       about 2    about 8.5
+block with RAMs, expected ratio        1          about 0.05 about 0.24
+====================================== ========== ========== ==========
 
 Enable timing
 ~~~~~~~~~~~~~
 
-The enable is two gate levels behind registers of the top's tree, and the
-gate latches it while ``CLK`` is low. Because the gate stands ahead of the
-RAM by the tap's lead, its clock edge comes earlier than the launching
-registers' edge by the lead plus the gate's own delay. The enable's setup
-budget at SS is derived in the next table from the ICGx2 view (ENA setup 58
-to 61 ps, ``CLK`` to ``GCLK`` 25 to 35 ps at the RAM pin's load).
+The RTL's ``smx_clock_gate`` holds an ICGx2, which takes about 100 ps at
+SS to drive the RAM's 25 fF clock pin, with a 170 ps transition. The layout
+swaps each RAM gate for an ICGx5 of the LVT library, which has the same
+function and takes about 50 ps. The gate latches its enable while ``CLK`` is
+low. Because the gate stands ahead of the RAM by the tap's lead, its clock
+edge comes earlier than the launching registers' edge by the lead plus the
+gate's own delay. The enable's setup budget at SS is derived in the next
+table from the ICGx5 view (ENA setup 46 to 52 ps).
 
 =========================================== ===========
 Item                                        SS (ps)
@@ -721,53 +745,67 @@ Item                                        SS (ps)
 period                                      847
 uncertainty                                 -25
 RAM clock lead, at most                     -65
-gate delay, ``CLK`` to ``GCLK``             -35
-enable setup at ``ENA``                     -61
-available to clock to Q, logic and wire     661
+gate delay, ``CLK`` to ``GCLK``             -50
+enable setup at ``ENA``                     -52
+source register skew, at most               -40
+available to clock to Q, logic and wire     615
 =========================================== ===========
 
-A register's clock to Q is about 60 ps at SS, the AND and OR levels about
-40 ps, and the route from the buffer control or the feeder's last slice to
-the RAM column at most 300 um, so the enable is timed with more than 400 ps
-to spare before the 5% derates. Hold at ``ENA`` is met by construction,
-because the gate's edge comes at least 45 ps ahead of the launching
-registers' edge and the view's hold times at ``ENA`` are negative. The
-enable is a single-clock path in ``core_clk`` and needs no exception.
+The per-tile sources are placed by their loads, beside their tile's RAM
+column. ``core_rst_q`` reaches every gate through the buffer tree of the
+reset net, which also meets the synchronous reset of about 21,000 top flops
+and the eight tile reset pins, so the reset term is the slowest. On the
+first routed layout it met setup at SS with 101 ps to spare, through four
+levels of the reset net's buffers, and the record ram-clock-gates gives
+the figure of the released layout. Hold at ``ENA``
+is checked at FF, where the gate's edge comes at least 10 ps (lead) plus
+about 25 ps (gate delay) ahead of the launching registers' mean arrival and
+the view's hold times at ``ENA`` are negative. The enable is a single-clock path
+in ``core_clk`` and needs no exception.
 
 Placement and tree balance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate is placed 2 um west of its RAM's clock pin, on the RAM's
-tile-facing edge (M4), so that ``GCLK`` is a few microns of wire with one
-load. The gate takes the place that the tap buffer held in release 1.0, and
-the RAM clock still passes exactly one cell between the register tree and
-the RAM. The tree builder sees no gate of a RAM. The gates' ``CLK`` pins are
-taken off the tree while it is built, and each is then joined to the tree
-net that brings its RAM's clock pin closest to the lead of the table in
-section 10.1, measured through the gate at SS and FF. The tile clock pins and
-the registers that drive and capture the RAMs stay balanced to the top's
-mean arrival as before, so the gates move no other clock.
+Every RAM faces its tile with its pin edge (M4). Each gate is placed 2 um
+off its RAM's clock pin on that edge's side, found from the pin's position
+in the RAM, so that ``GCLK`` is a few microns of wire with one load. The gate
+takes the place that the tap buffer held in release 1.0, and the RAM clock
+still passes exactly one cell between the register tree and the RAM. The
+gates' ``CLK`` pins are taken off the tree while it is built, and each is
+then joined to the tree net that brings its RAM's clock pin closest to the
+lead of the table in section 10.1, measured through the gate at SS and FF.
+The tile clock pins and the registers that drive and capture the RAMs stay
+balanced to the top's mean arrival as before, so the gates move no other
+clock.
 
 RAM hold and read data
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The RAMs' setup and hold of 50 ps at ``ce``, ``we``, ``addr_in`` and
-``wd_in`` are measured at the RAM's clock pin, behind the gate, and the lead
-of 20 to 65 ps at SS and 10 to 40 ps at FF covers them as in release 1.0,
-with hold cells at the inputs for the rest at FF. The read data leaves the
-RAM 218 ps after its clock pin (typical view, with the 5% derates) and is
-captured in the tile input register, whose clock comes from the tile pin,
-so the read path gains the lead at both corners. The gate delay is part of
-the tapped arrival, not an addition to it.
+The RAM timing figures come from the kit's typical-only view and are
+applied at SS and FF with the 5% derates, so they are estimates. The RAMs'
+setup and hold of 50 ps at ``ce``, ``we``, ``addr_in`` and ``wd_in`` are
+measured at the RAM's clock pin, behind the gate, and the lead of 20 to
+65 ps at SS and 10 to 40 ps at FF covers them as in release 1.0, with hold
+cells at the inputs for the rest at FF. The read data leaves the RAM 218 ps
+after its clock pin and is captured in the tile input register, whose clock
+comes from the tile pin within 30 ps of the top's mean. The read path
+therefore gains the lead less at most 30 ps, and keeps about 550 ps of setup
+slack at SS. The gate delay is part of the tapped arrival, not an addition
+to it.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 In mode ``shift`` the gate's test enable is 1 and every RAM is clocked at
-100 MHz, as in release 1.0. RAM contents are not part of any chain, and the
-shift mode's constraints time the RAM pins as the functional mode does. In
-capture (``scan_en`` at 0) the enable comes from the shifted-in state of the
-source registers.
+100 MHz, as in release 1.0, and written at random from the shifting
+registers. RAM contents are not part of any chain. ``core_rst_q`` is a scan
+flop like the sources of ``ce``, so in capture (``scan_en`` at 0) each gate
+passes the capture edge exactly when the shifted-in ``ce`` and
+``core_rst_q`` are 1, independent of the level of ``core_rst_n``. The RAM read
+data depends on what shift wrote, so the tile input registers' captured
+values must be masked by the pattern generator. ``scan_en`` is a static
+test signal that settles within the 10 ns of the 100 MHz test clock before
+the capture edge, so neither mode times its change.
 
 Reset
 ~~~~~
@@ -782,6 +820,10 @@ registers are already cleared, so the gates stay closed until the first
 write of the next block. A core reset in mid-block therefore leaves the RAM
 contents partly written, which no later read can see, because every read of a
 block follows its own 64 writes.
+
+Static IR drop is still judged with each RAM at 2 mW, as the requirements
+set it, although the view's clock energy alone gives 3.2 mW to a RAM that is
+selected in every cycle.
 
 Scan
 ----
