@@ -15,15 +15,16 @@ timed at 847 ps (1.18 GHz) at SS, 0.63 V, 100 C. Its ports, formats and
 behaviour are given in the Louny-SMX specification and the Louny-SMX
 interface description. These notes cover what the chip needs around it.
 
-The figures describe the top of run record top-07 and the tile of record
-tile-06, built from a clean clone of commit 4e3377b. Every generated table
-names the record it was made from, and ``make integration-tables
-INTEGRATION_RECORD=top-NN`` writes the tables again after a rebuild.
-Both levels passed the sign-off command (SIGNOFF PASS) on these layouts.
-Release 1.0 (commit fbf5661, tag ``v1.0``) holds the same layouts: a clean
-clone of that commit built them again from an empty build folder, byte for
-byte, and both levels passed the sign-off command with the release bars
-(run record release-1.0).
+The figures describe the top of run record top-08 and the tile of record
+tile-06. Every generated table names the record it was made from, and
+``make integration-tables INTEGRATION_RECORD=top-NN`` writes the tables
+again after a rebuild. Release 1.1 (commit 3358249, record release-1.1) holds these
+layouts: a clean clone built them from an empty build folder, and both
+levels passed the sign-off command with the release bars. The tile is byte
+for byte that of release 1.0 (record release-1.0). The top differs from
+release 1.0 by a clock gate in front of each score buffer (record
+top-08-ram-clock-gates). Its pins, ports and function are those of
+release 1.0, and its views are new.
 
 Views
 =====
@@ -183,7 +184,7 @@ Scan chains
 Scan is full, with the 17 chains listed below. The kit's scan flop has an
 inverted output only, so a bit comes out of a chain inverted once for every
 flop it passed. The lengths come from the chain trace of the route stages of
-records top-07 and tile-06.
+records top-08 and tile-06.
 
 =========  ===========================  ==========  ==========================================  =======
 Chain      Pins                         Clock       Content                                     Flops
@@ -221,20 +222,23 @@ top of them.
 Level      Share       Measured                     Record
 =========  ==========  ===========================  ===========================
 smx_tile   0.8%        0.33%                        tile-06, sign-off run
-smx_top    1.7%        VDD 1.25%, VSS 1.18%         top-07, sign-off run
+smx_top    1.7%        VDD 1.08%, VSS 1.17%         release-1.1, sign-off run
 =========  ==========  ===========================  ===========================
 
-Standard-cell power is given at TT, 0.7 V and 25 C with the testbench's
-activity, as the next table shows. The RAMs draw about 53 to 55 mW more at
-every load in the kit's typical view, which is an estimate, because their
-clock pins are never gated.
+Power is given at TT, 0.7 V and 25 C with the testbench's activity, as the
+next table shows. Each RAM's clock runs only in a cycle with an access, so
+the RAMs draw 44.5 mW at full load, 2.1 mW at idle and 7.1 mW at decode
+load in the kit's typical view, which is an estimate.
 
-=====================================  ==============  ===================================
+=====================================  ==============  =======================================
 Figure                                 Value           Run
-=====================================  ==============  ===================================
-idle over full load                    5.5%            top-07, ``make power-loads-top``
-decode over full load                  26.1%           top-07, ``make power-loads-top``
-standard cells at full load            200.3 mW        top-07, ``make power-loads-top``
-top on the workload (sign-off)         274.6 mW        top-07, sign-off run
-tile on the workload (sign-off)        15.51 mW        tile-06, sign-off run
-=====================================  ==============  ===================================
+=====================================  ==============  =======================================
+idle over full load, standard cells    5.4%            release-1.1, ``make power-loads-top``
+decode over full load, standard cells  26.0%           release-1.1, ``make power-loads-top``
+idle over full load, with the RAMs     5.2%            release-1.1, ``make power-loads-top``
+decode over full load, with the RAMs   24.2%           release-1.1, ``make power-loads-top``
+standard cells at full load            199.9 mW        release-1.1, ``make power-loads-top``
+RAMs at full load (estimate)           44.5 mW         release-1.1, ``make power-loads-top``
+top on the workload (sign-off)         260.7 mW        release-1.1, sign-off run
+tile on the workload (sign-off)        15.51 mW        release-1.1, sign-off run
+=====================================  ==============  =======================================

@@ -49,6 +49,16 @@ release-1.0        sign-off,   +13.5       0           +4.7       n/a           
                    tile
 release-1.0        sign-off,   +8.3        0           +5.3       n/a                  0      84,121
                    top
+top-08             place       +60.2       0           +34.6      n/a                  n/a    67,609
+top-08             cts         +35.8       0           +5.3       n/a                  n/a    74,054
+top-08             route       +6.1        0           +3.2       6,300 tracks over    0      77,303
+                                                                  adjusted capacity
+top-08             eco         +11.2       0           +8.0       n/a                  0      78,222
+top-08             final       +11.2       0           +8.0       n/a                  0      78,222
+release-1.1        sign-off,   +13.5       0           +4.7       n/a                  0      33,457
+                   tile
+release-1.1        sign-off,   +7.9        0           +0.2       n/a                  0      78,198
+                   top
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
@@ -64,10 +74,19 @@ buffers, and hold cells (2,209 in the tile of record tile-06, 21,965 in the
 top of record top-06 and 15,460 in the top of record top-07).
 
 The release-1.0 rows are the sign-off runs of release 1.0 (commit
-fbf5661, tag ``v1.0``), made with the release bars in a clean clone of that
+fbf5661), made with the release bars in a clean clone of that
 commit from an empty build folder. Its layouts are byte for byte those of
 records tile-06-rebuild and top-07-signoff, and so are its figures.
 
-The picture ``smx_top.png`` shows the top of record top-07, drawn from its
-final DEF at 1.4 um a pixel. The record views reads back the hand-off views
+The top-08 rows are the top with a clock gate in front of each score
+buffer (record top-08-ram-clock-gates), with the ECO stage's move of clock
+pins above the gates and its own margins. The release-1.1 rows are the
+sign-off runs of release 1.1, made with the release bars in a clean clone of
+commit 44adf82 (release 1.1 is commit 3358249, which adds the record
+file). Its top is byte for byte that of the top-08 rows, and its
+tile that of release 1.0. Cell counts of the top-08 rows include 9,964 hold
+cells.
+
+The picture ``smx_top.png`` shows the top of release 1.1 (record top-08),
+drawn from its final DEF at 1.4 um a pixel. The record views reads back the hand-off views
 built from the final databases of records top-06 and top-07.

@@ -4,8 +4,8 @@ Release 1.0
 
 .. sectnum::
 
-Release 1.0 is commit fbf5661, tagged ``v1.0``. A clean clone of that commit
-ran one command::
+Release 1.0 is commit fbf5661. A clean clone of that commit ran one
+command::
 
   make -j2 signoff views check-views SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7
 

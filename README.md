@@ -9,124 +9,119 @@ online softmax, and delivers the E4M3 block in A-operand register layout on a
 sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 (847 ps) at SS, 0.63 V, 100 C.
 
-![Routed top level of release 1.0 (record top-07, commit fbf5661)](runs/smx_top.png)
+![Routed top level of release 1.1 (record release-1.1)](runs/smx_top.png)
+
+## Releases
+
+Each release is named by its commit. The repository carries no tags.
+
+| Version | Commit | Change | Verdicts |
+|---|---|---|---|
+| 1.0 | `fbf5661` | first release | tile and top SIGNOFF PASS with the release bars (record release-1.0) |
+| 1.1 | `3358249` | a clock gate in front of each score buffer, so that a RAM's clock runs only in a cycle with an access (record top-08-ram-clock-gates) | tile and top SIGNOFF PASS with the release bars (record release-1.1) |
 
 ## Targets
 
-Release 1.0 is commit `fbf5661`, tagged `v1.0`. Every figure below comes
-from the release run, record release-1.0: one `make` in a clean clone of
-that commit with an empty build folder built both levels to GDS, ran the
-sign-off command with the release bars on the tile and then on the top, ran
-the project's own target scripts and wrote and read back the hand-off views,
-all on the same databases. The column Run names the check or script of that
-run, and the record that describes the layout in full. The final databases
-are byte for byte those of records tile-06-rebuild and top-07-signoff.
+Every figure below comes from the release 1.1 run, record release-1.1: in a
+clean clone of commit `44adf82`, `make signoff views check-views` built both
+levels to GDS, ran the sign-off command with the release bars on the tile
+and then on the top, ran the project's own target scripts and wrote and
+read back the hand-off views, all on the same databases. The record tells
+how the command was started twice in the same build folder. The column Run names the check or script of that run.
 
-| Target | Specification | Measured in release 1.0 (commit `fbf5661`) | Run |
+| Target | Specification | Measured in release 1.1 | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 847 ps | setup +13.5 ps at SS, hold +4.7 ps at FF (sign-off, 30 of 30 slack items) | release-1.0 (slack); tile-06-rebuild |
-| Core clock at SS, top | 847 ps | setup +8.3 ps at SS, hold +5.3 ps at FF (sign-off, 36 of 36 slack items); flat with the tiles +1.7 ps and +5.1 ps | release-1.0 (slack, flat_timing.py); top-07-signoff |
-| Port registers from the mean clock arrival | at most 42.35 ps | top 30.0 ps (SS), 28.9 ps (TT), 28.2 ps (FF); tile 10.7 ps (SS) | release-1.0 (clocks) |
-| Throughput | 1 block / 64 cycles | 64 cycles | release-1.0 (bench, goals) |
-| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.0 (bench) |
-| Tile cells | about 36,000 | 28,578 synthesized, 33,457 placed | release-1.0 (sign-off report) |
-| Top cells (own) | about 28,000 | 53,146 synthesized, 84,121 placed | release-1.0 (sign-off report) |
-| Tile utilization | 68% | 68.1% | release-1.0 (sign-off report) |
-| Channels between macros | at most 12 um | at most 11.93 um | release-1.0 (check_floorplan.py) |
-| SLVT share | at most 35% per level | tile 20.7%, top 5.3% | release-1.0 (vt_mix.py) |
-| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | release-1.0 (gating_share.py) |
-| Idle power / full load | at most 15% | 5.5% (top cells and tiles) | release-1.0 (power_loads.py); top-07-power |
-| Decode power / full load | at most 35% | 26.1% (top cells and tiles) | release-1.0 (power_loads.py); top-07-power |
-| Static IR drop | 0.8% tile, 1.7% top | tile 0.33%; top VDD 1.25%, VSS 1.18% | release-1.0 (ir) |
-| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.0 (routing, drc) |
-| Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | release-1.0 (scan_shift.py) |
-| Mutants caught | 85% all, 70% control | tile 90% and 100%, top 93.3% and 90% | release-1.0 (mutants) |
+| Core clock at SS, tile | 847 ps | setup +13.5 ps at SS, hold +4.7 ps at FF (sign-off, 30 of 30 slack items) | release-1.1 (slack); tile-06-rebuild |
+| Core clock at SS, top | 847 ps | setup +7.9 ps at SS, hold +0.2 ps at FF (sign-off, 36 of 36 slack items); flat with the tiles +6.5 ps and +5.1 ps | release-1.1 (slack, flat_timing.py); top-08-ram-clock-gates |
+| Port registers from the mean clock arrival | at most 42.35 ps | top 29.2 ps (SS), 25.6 ps (TT), 26.5 ps (FF); tile 10.7 ps (SS) | release-1.1 (clocks) |
+| Throughput | 1 block / 64 cycles | 64 cycles | release-1.1 (bench, goals) |
+| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.1 (bench) |
+| Tile cells | about 36,000 | 28,578 synthesized, 33,457 placed | release-1.1 (sign-off report) |
+| Top cells (own) | about 28,000 | 53,271 synthesized, 78,198 placed | release-1.1 (sign-off report) |
+| Tile utilization | 68% | 68.1% | release-1.1 (sign-off report) |
+| Channels between macros | at most 12 um | at most 11.93 um | release-1.1 (check_floorplan.py) |
+| SLVT share | at most 35% per level | tile 20.7%, top 3.9% | release-1.1 (vt_mix.py) |
+| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | release-1.1 (gating_share.py) |
+| Idle power / full load | at most 15% | 5.4% standard cells; 5.2% with the RAMs (estimate) | release-1.1 (power_loads.py) |
+| Decode power / full load | at most 35% | 26.0% standard cells; 24.2% with the RAMs (estimate) | release-1.1 (power_loads.py) |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.33%; top VDD 1.08%, VSS 1.17% | release-1.1 (ir) |
+| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.1 (routing, drc) |
+| Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | release-1.1 (scan_shift.py) |
+| Mutants caught | 85% all, 70% control | tile 90% and 100%, top 90% and 90% | release-1.1 (mutants) |
 
-The top's cell count is well over the plan. About 10,500 of its synthesized
+The score buffers' clocks are gated in release 1.1. The power run reads
+the RAM clock pins on the gated nets: at idle no RAM is clocked, at decode
+load only the two RAMs of the busy tile (9.3% of RAM clock edges over the
+sixteen), and at full load all sixteen in every cycle of the block stream.
+The RAMs then draw 44.5, 2.1 and 7.1 mW at full, idle and decode load,
+against 55.3, 52.9 and 53.2 mW in release 1.0 (typical RAM view, an
+estimate; record top-08-ram-clock-gates).
+
+The top's cell count is over the plan. About 10,500 of its synthesized
 cells are one inverter for each flop of the feeder's pipeline, because the
-kit's scan flop has only an inverted output, and 15,460 of the routed cells
-are hold cells, most of them on the score inputs, the distribution stages
-and the scan hops, where the 5% derates act on about 300 ps of clock latency
-at FF that launch and capture do not share (record top-07-clock-tree). The
-top synthesizes to 53,146 cells against a locked ceiling of 56,000, so a
-later RTL change must be weighed against it.
-
-Power at the three loads is standard-cell power at TT, 0.7 V and 25 C, as
-the specification states it: the top's own cells measured on the routed top
-with the routed tile in every slot, and the tiles from two measured tiles.
-The RAMs draw about 53 to 55 mW at every load in the kit's typical view, an
-estimate from flat tables, because their clock pins are never gated; with
-them the ratios would be 25.0% and 41.2%.
+kit's scan flop has only an inverted output, and 9,964 of the routed cells
+are hold cells. The top synthesizes to 53,271 cells against a locked
+ceiling of 56,000.
 
 ## Status
 
-Both levels are **signed off**, and release 1.0 (commit `fbf5661`, tag
-`v1.0`) is made: in the release run
-both sign-off runs ended with SIGNOFF PASS, judged with the release bars
-(`--release`), every own target script passed, and the views read back
-with VIEWS PASS (record release-1.0). `signoff/pending` is empty. The clone
-stood beside the specification's lock folder, so the lock check was made;
-in a clone without it that check is not applicable.
+Both levels are **signed off** in release 1.1 (commit `3358249`): in the
+release run both sign-off runs ended with SIGNOFF PASS, judged with the
+release bars (`--release`), every own target script passed, and the views
+read back with VIEWS PASS (record release-1.1). `signoff/pending` is empty.
+The clone stood beside the specification's lock folder, so the lock check
+was made; in a clone without it that check is not applicable.
 
-The RTL is frozen: the outline derived from the synthesized areas (a
-522.72 um square box, 273,236 um2, with the north-east quarter cut out) is in
-the specification's section on RTL freeze, and a later RTL change needs a
-reason from a report, a review or a failing test.
+The RTL is frozen. Release 1.1 changed it once after freeze, for the power
+record of release 1.0, and the specification's section on RTL freeze lists
+the change with its reason.
 
-`make ci`, the test command, passed in 1,088 s in a clean clone of commit
-`4084128` with an empty home folder, with the zeros test in its function
-checks.
+`make ci`, the test command, passed in 1,269 s in a clean clone of commit
+`44adf82` (release 1.1's design and flow) with an empty home folder.
 
 ## What is open
 
-- Timing margins are thin: the top's sign-off reads setup +8.3 ps at SS and
-  hold +5.3 ps at FF, the tile's +13.5 ps and +4.7 ps. The flow closes the
-  top's setup at +1.7 ps on its own extraction, which reads about 7 ps
-  worse than sign-off (record top-07-signoff). The tile's clock pin in the
-  top meets its minimum period at SS by +5.7 ps.
-- Hold cells are 15,460 of the top's 84,145 routed cells, 30% fewer than in
-  record top-06 but not half. The score input registers' budget counts from
-  a register with which they share no tree, so about 10% of the latency at
-  FF must be met by delay (record top-07-clock-tree).
-- The RAMs' clock pins are never gated, so the RAMs draw about 53 to 55 mW at
-  every load (typical view, an estimate). Their power is outside the
-  specification's ratios.
-- The top's own cells are 53,146 synthesized against a plan of 28,000 and a
-  locked ceiling of 56,000 (the specification gives the causes). The tile is
-  28,578 against 36,000 at the largest accepted LANES.
+- Hold at FF is thin at the top: +0.2 ps (0.16 ps) in sign-off, on a path
+  in the row statistics whose capture leaf the flow's extraction reads
+  7.8 ps faster than sign-off's. The ECO keeps 8 ps of hold in the flow to cover
+  it, which is only just enough (record top-08-ram-clock-gates).
+- The tiles' clocks reach tiles 4 and 5 62.2 and 49.1 ps after the top's
+  mean at SS, against a plan of 30 ps, below the region of the tree whose
+  trunk routed round a tile. Flat timing passes (+6.5 ps and +5.1 ps, inside
+  the tiles).
+- The tile's clock pin in the top meets its minimum period at SS by only
+  +5.7 ps.
+- The RAM clocks of `u_buf_7_0` and `u_buf_7_1` lead their registers by
+  12.5 ps at SS and 9.4 ps at FF, under the plan's 20 and 10 ps; hold cells
+  make up the RAMs' hold.
+- One new mutant survives in release 1.1: `clock_en` stuck at 1 in
+  `u_buf_0_0`, which keeps that RAM clocked and changes nothing at the
+  ports. The testbench is locked, so it is listed, not tested. With it,
+  the survivors are tile 0, 4 and 30 and top 0, 9, 22, 105 and 109; none changes what the
+  specified ports can show (records release-1.0 and
+  top-08-ram-clock-gates).
+- The capture of a scan test with the RAM gates is not simulated; the scan
+  shift simulation runs every chain with the gates open.
+- The static IR drop takes each RAM at 2 mW, as the requirements set it;
+  the view's clock energy gives 3.2 mW to a RAM selected in every cycle.
+- The top's own cells are 53,271 synthesized against a plan of 28,000 and a
+  locked ceiling of 56,000. The tile is 28,578 against 36,000.
 - The locked cell ceilings (72,000 for the tile and 56,000 for the top) are
   twice the requirements' figures of about 36,000 and 28,000. The sign-off
   runs judge the locked figures; the targets table gives the requirements'.
-- Seven mutants survive (tile 0, 4 and 30; top 0, 9, 105 and 109). None
-  changes what the specified ports can show, so no test can catch them;
-  record release-1.0 gives the reason for each.
 - The tile's store bypass of the running maximum never fires at LANES = 8
   (top mutant 0), so it is logic that the function does not use. Its
   removal is an RTL change and needs a new layout.
-- The testbench test zeros, which puts -0, +0 and subnormals of both signs
-  at every score position of every tile and tops rows with each of them,
-  came after release 1.0. Release 1.0's own runs had them in one row of the
-  committed case files only. The sign-off bench, coverage, mutants and
-  gatesim checks pass with it on both levels, gatesim on the release's
-  synthesized and final netlists, and the same seven mutants survive. On a copy of the RTL in which every lane's
-  canonicalization passes -0 and subnormals through, every test still
-  passes, because the subtract and the maximum's key order already take them
-  as zero; on a copy that turns them into -inf, zeros and edge fail.
 - The sign-off command's rtl check, the RTL against the synthesized
-  netlist, is not a full proof: 341 of the tile's 9,866 compare points and
-  82 of the top's 73,163 rest on 20,000 random cycles. Its equiv check
-  proved the final netlists equal to the synthesized ones at every output,
-  register and macro input, with scan_en at 0, and `make ci` runs the
-  project's own equivalence proof of both final netlists against the RTL.
-- The drc check reads sampled windows at release too (36 of 70 in the tile,
-  562 of 2,809 in the top); the router reports no violation over the whole
-  layout.
+  netlist, is not a full proof (341 of the tile's 9,866 compare points and
+  83 of 73,179 of the top's rest on 20,000 random cycles). Its equiv check proved the
+  final netlists equal to the synthesized ones, with scan_en at 0, and
+  `make ci` runs the project's own equivalence proof of both final
+  netlists against the RTL.
+- The drc check reads sampled windows at release too; the router reports
+  no violation over the whole layout.
 - The timing analysis has no crosstalk; the 5% derates stand in for it
   (design review, row C9).
-- `runs/signoff.csv` holds the tile's figures as an earlier tile run
-  recorded them (setup +15.0 ps, hold +5.0 ps). The record check accepts the
-  released tile's figures within its tolerance, and the flat timing
-  script's column "tile sign-off" prints the recorded ones.
 
 ## Building and testing
 
