@@ -290,10 +290,10 @@ specification.
      - The budget now carries 40 ps of source skew. The per-tile sources are
        placed by their loads beside the RAM column, and the layout's worst
        enable slack is given. The reset term stays on the common reset
-       net, because the layout meets it with margin (record
-       ram-clock-gates).
+       net, because the layout meets it with margin (134.5 ps at SS,
+       record top-08-ram-clock-gates).
      - sign-off slack check at SS, and the enable paths in record
-       ram-clock-gates
+       top-08-ram-clock-gates
    * - D5
      - The hold argument at the enable used an SS figure.
      - minor

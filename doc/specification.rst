@@ -756,7 +756,7 @@ column. ``core_rst_q`` reaches every gate through the buffer tree of the
 reset net, which also meets the synchronous reset of about 21,000 top flops
 and the eight tile reset pins, so the reset term is the slowest. On the
 first routed layout it met setup at SS with 101 ps to spare, through four
-levels of the reset net's buffers, and the record ram-clock-gates gives
+levels of the reset net's buffers, and the record top-08-ram-clock-gates gives
 the figure of the released layout. Hold at ``ENA``
 is checked at FF, where the gate's edge comes at least 10 ps (lead) plus
 about 25 ps (gate delay) ahead of the launching registers' mean arrival and

@@ -204,6 +204,13 @@ The hold cells fell by 5,496, because the ECO moved the late trunk before
 its own repair and then shrank the hold cells that the route stage had put
 on the score inputs for it, and the routed cells fell with them.
 
+The gates' enables, timed on the flow's extraction of the final database,
+meet setup at SS by 134.5 ps at worst, on the reset term from
+``core_rst_q`` to the gate of ``u_buf_2_0``, and hold at FF by 129.2 ps,
+from ``half_q`` of tile 4's copy in the buffer control to the gate of
+``u_buf_4_0``. Sign-off's slack check times them with every other
+endpoint.
+
 Power
 =====
 
