@@ -140,15 +140,13 @@ module smx_tile
   // ---------------------------------------------------------------------------
   // Words are captured on the ungated clock, because the first word after an
   // idle spell arrives before any enable of the tile gate could be registered.
-  // The m' of the word is looked up from the pins in the same cycle. An m'
-  // that arrived one cycle before the row's first read is still on its way
-  // into the store, so it is taken from the mx register instead.
+  // The m' of the word is looked up from the pins in the same cycle. The store
+  // has no bypass, because every m' is written at least 34 cycles before its
+  // row's first read and never in a cycle that reads the row (a_max_fresh,
+  // a_max_apart).
   logic [255:0] write_data;
   logic [255:0] read_data;
   logic [31:0]  read_max;
-  logic [31:0]  lookup_max;
-
-  assign lookup_max = store_write[rd_beat[5:3]] ? mx_max_q : store_max[rd_beat[5:3]];
 
   always_ff @(posedge clk) begin
     if (write_load) begin
@@ -159,7 +157,7 @@ module smx_tile
   always_ff @(posedge clk) begin
     if (read_load) begin
       read_data <= rd_data;
-      read_max  <= lookup_max;
+      read_max  <= store_max[rd_beat[5:3]];
     end
   end
 
@@ -380,17 +378,20 @@ module smx_tile
     end
   end
 
-  // Row i's m' must reach the store or its bypass by the row's first read of
-  // a block and stay until its last read. A store write in cycle k is seen by
-  // lookups from cycle k, through the bypass.
+  // Row i's m' must be in the store before the row's first read of a block
+  // and stay until its last read. A store write in cycle k is seen by lookups
+  // from cycle k + 1, so no lookup of a row may fall in the cycle of its
+  // store write.
+  logic [TILE_ROWS-1:0] row_lookup;
   logic [TILE_ROWS-1:0] row_first;
   logic [TILE_ROWS-1:0] row_last;
   logic [TILE_ROWS-1:0] row_fresh;
   logic [TILE_ROWS-1:0] row_in_use;
 
   for (genvar row = 0; row < TILE_ROWS; row++) begin : g_check_row
-    assign row_first[row] = read_load && (rd_beat == 6'(8 * row)) && rd_rows[row];
-    assign row_last[row]  = read_load && (rd_beat == 6'(8 * row + 7));
+    assign row_lookup[row] = read_load && (rd_beat[5:3] == 3'(row));
+    assign row_first[row]  = read_load && (rd_beat == 6'(8 * row)) && rd_rows[row];
+    assign row_last[row]   = read_load && (rd_beat == 6'(8 * row + 7));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -411,7 +412,10 @@ module smx_tile
     end
 
     a_max_fresh : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
-      row_first[row] |-> (row_fresh[row] || store_write[row]));
+      row_first[row] |-> row_fresh[row]);
+
+    a_max_apart : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
+      row_lookup[row] |-> !store_write[row]);
 
     a_max_held : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
       store_write[row] |-> !row_in_use[row]);
