@@ -515,6 +515,23 @@ test-own-checks: test-check-floorplan
 	$(call expect_exit_1,python3 scripts/xcheck_reset.py --replace rtl/top/smx_ring_node.sv=tests/cases/xcheck_reset/smx_ring_node.sv --work $(CI_DIR)/xcheck_bad)
 	python3 scripts/xcheck_reset.py --work $(CI_DIR)/xcheck
 
+# The bench's RAM clock check must reject a score buffer whose gate is always
+# enabled. The simulator also exits 1 on a compile error, so the check's own
+# message is required as well.
+RAM_CLOCK_WORK := $(CI_DIR)/ram_clock_open
+RAM_CLOCK_RTL  := $(filter-out rtl/lib/smx_score_ram.sv,$(top.rtl)) tests/cases/ram_clock/smx_score_ram.sv
+CELL_MODEL     := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+test-ram-clock:
+	@mkdir -p $(RAM_CLOCK_WORK)
+	printf '%s\n' $(RAM_CLOCK_RTL) rtl/models/fakeram7_64x256.sv tb/smx_tb_ram_clock.sv '-v $(CELL_MODEL)' $$(cat tb/bench.f) +test=idle \
+	  > $(RAM_CLOCK_WORK)/files.f
+	@status=0; tools/hooks/simulate.sh $(RAM_CLOCK_WORK)/files.f smx_tb 1 $(RAM_CLOCK_WORK) \
+	  > $(RAM_CLOCK_WORK)/bench.log 2>&1 || status=$$?; \
+	grep -q "RAM clock edge without an access" $(RAM_CLOCK_WORK)/bench.log && test $$status -eq 1 || \
+	  { echo "open RAM gate not rejected (exit $$status), see $(RAM_CLOCK_WORK)/bench.log"; exit 1; }; \
+	echo "rejected as expected: open RAM gate, $$(grep -c 'RAM clock edge without an access' $(RAM_CLOCK_WORK)/bench.log) edges reported"
+
 function:
 	signoff run signoff/smx_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
@@ -538,7 +555,7 @@ early: early-tile early-top
 # Lanes
 ci-flow: equiv-final-tile equiv-final-top
 ci-signoff: function early-tile early-top
-ci-checks: test-model test-own-checks check-floorplan-tile check-floorplan-top flow-gates
+ci-checks: test-model test-own-checks test-ram-clock check-floorplan-tile check-floorplan-top flow-gates
 
 # Each lane is chained in order, so that no two jobs of one lane overlap and
 # the threads stay pinned. The tile's abstract goes before its final stage,
@@ -553,7 +570,8 @@ early-top: | early-tile
 
 test-check-floorplan: | test-model
 test-own-checks: | test-model
-check-floorplan-tile: | test-own-checks
+test-ram-clock: | test-own-checks
+check-floorplan-tile: | test-ram-clock
 check-floorplan-top: | check-floorplan-tile
 flow-gates: | check-floorplan-top
 endif
@@ -566,4 +584,4 @@ ci:
 	  ci-flow ci-signoff ci-checks 2>&1 | while IFS= read -r line || [ -n "$$line" ]; do printf '%(%H:%M:%S)T %s\n' -1 "$$line"; done
 	@echo "ci: PASS"
 
-.PHONY: test-model test-own-checks function flow-gates early-tile early-top early ci ci-flow ci-signoff ci-checks
+.PHONY: test-model test-own-checks test-ram-clock function flow-gates early-tile early-top early ci ci-flow ci-signoff ci-checks

@@ -14,7 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import scan_shift
-from scan_shift import CannotRun, ROOT, SIMULATE, RAM_MODEL
+from scan_shift import CannotRun, ROOT, SIMULATE, RAM_MODEL, RAM_CHECK
 
 PASS = 0
 MISSED = 1
@@ -67,7 +67,7 @@ def simulate(load, netlist, work, timeout):
     wrapper = work / "smx_power_tb.sv"
     wrapper.write_text(WRAPPER.format(vcd=vcd, dumps=dumps))
 
-    lines = [str(ROOT / name) for name in rtl] + [str(RAM_MODEL), str(netlist)] + shim
+    lines = [str(ROOT / name) for name in rtl] + [str(RAM_MODEL), str(RAM_CHECK), str(netlist)] + shim
     lines += [str(ROOT / name) for name in bench] + [str(wrapper), f"+test={LOADS[load]}"]
     file_list = work / "bench.f"
     file_list.write_text("\n".join(lines) + "\n")

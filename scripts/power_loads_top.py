@@ -18,7 +18,7 @@ from pathlib import Path
 import power_loads
 import scan_shift
 from power_loads import BUSY_TILE, IDLE_TILE, LAYOUT_SCRIPT, LIMITS, LOADS, TILES, WRAPPER
-from scan_shift import CannotRun, RAM_MODEL, ROOT, SIMULATE
+from scan_shift import CannotRun, RAM_CHECK, RAM_MODEL, ROOT, SIMULATE
 
 PASS = 0
 MISSED = 1
@@ -90,7 +90,7 @@ def write_sources(top, layout, work):
     design = json.loads((ROOT / "design.json").read_text())
     package = [name for name in design["files"] if name.endswith("_pkg.sv")]
     return ([str(ROOT / name) for name in package] + shim
-            + [str(RAM_MODEL), str(layout / "smx_top.v"), str(layout / f"{TILE}.v")]
+            + [str(RAM_MODEL), str(RAM_CHECK), str(layout / "smx_top.v"), str(layout / f"{TILE}.v")]
             + [str(ROOT / name) for name in design["bench"]["files"]])
 
 

@@ -19,6 +19,7 @@ CANNOT_RUN = 2
 ROOT = Path(__file__).resolve().parent.parent
 SIMULATE = ROOT / "tools" / "hooks" / "simulate.sh"
 RAM_MODEL = ROOT / "rtl" / "models" / "fakeram7_64x256.sv"
+RAM_CHECK = ROOT / "tb" / "smx_tb_ram_clock.sv"
 
 CELL_DIR = "platforms/asap7/verilog/stdcell"
 CELL_FILES = [
@@ -442,7 +443,7 @@ def run_shift(level, netlists, modules, patterns, cycles, work, timeout):
 
     lines = LEVELS[level]["define"] + shim
     if level == "top":
-        lines.append(str(RAM_MODEL))
+        lines += [str(RAM_MODEL), str(RAM_CHECK), "+no_ram_clock_check"]
     lines += [str(path) for path in netlists]
     lines += [str(ROOT / "tb" / "scan" / "smx_scan_tb.sv"), f"+pattern={pattern_file}", f"+cycles={cycles}"]
     file_list = work / "shift.f"

@@ -20,6 +20,7 @@ SIMULATE = ROOT / "tools" / "hooks" / "simulate.sh"
 BENCH = "tb/xcheck/smx_xcheck_tb.sv"
 BENCH_TOP = "smx_xcheck_tb"
 RAM_MODEL = "rtl/models/fakeram7_64x256.sv"
+RAM_CHECK = "tb/smx_tb_ram_clock.sv"
 CELL_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
@@ -37,7 +38,7 @@ def file_list(design, replacements):
     except (OSError, ValueError, KeyError) as error:
         cannot_run(f"no file list in {design}: {error}")
 
-    files = files + [RAM_MODEL]
+    files = files + [RAM_MODEL, RAM_CHECK]
     for original in replacements:
         if original not in files:
             cannot_run(f"{original} is not in the file list")

@@ -27,7 +27,7 @@ sdc  = ["constraints/smx_tile.shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
+model = ["rtl/models/fakeram7_64x256.sv", "tb/smx_tb_ram_clock.sv"]
 
 # ----------------------------------------------------------------------------
 # Port budgets

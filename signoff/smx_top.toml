@@ -28,7 +28,7 @@ sdc  = ["constraints/smx_top.shift.sdc"]
 # ----------------------------------------------------------------------------
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["rtl/models/fakeram7_64x256.sv"]
+model = ["rtl/models/fakeram7_64x256.sv", "tb/smx_tb_ram_clock.sv"]
 
 [[macro]]
 name = "smx_tile"

@@ -14,6 +14,12 @@ module fakeram7_64x256 (
 
   logic [255:0] mem [64];
 
+  // Usage check of the testbench
+  smx_tb_ram_clock u_clock_check (
+    .clk   (clk),
+    .ce_in (ce_in)
+  );
+
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
