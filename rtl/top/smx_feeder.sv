@@ -39,9 +39,6 @@ module smx_feeder
   output logic [TILES-1:0][255:0] wr_word
 );
 
-  // Register slices from the south pins to the farthest tile pair
-  localparam int STAGES = 3;
-
   // ---------------------------------------------------------------------------
   // Two-entry input buffer
   // ---------------------------------------------------------------------------
@@ -81,6 +78,9 @@ module smx_feeder
     end
   end
 
+  // The skid entry keeps the true polarity, so its beat reaches the head
+  // multiplexer through one inverter per bit. Holding the complement there
+  // would only move that inverter onto the score input path.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 64; lane++) begin
       if (head_free && (skid_valid || accept)) begin
@@ -105,10 +105,12 @@ module smx_feeder
 
   // The tag is sampled at the edge that accepts a block's first beat and
   // stays with that beat until it leaves the buffer. One register is enough
-  // because the two entries never hold the first beats of two blocks.
+  // because the two entries never hold the first beats of two blocks. It
+  // holds the complement, so that it passes the configuration register's
+  // output on and drives head_rows with no inverter on either side.
   logic [5:0]      accept_beat;
-  logic [ROWS-1:0] tag_rows;
-  logic            tag_start;
+  logic [ROWS-1:0] tag_rows_n;
+  logic            tag_start_n;
 
   assign cfg_take = accept && (accept_beat == 6'd0);
 
@@ -122,13 +124,13 @@ module smx_feeder
 
   always_ff @(posedge clk) begin
     if (cfg_take) begin
-      tag_rows  <= cfg_rows;
-      tag_start <= cfg_start;
+      tag_rows_n  <= ~cfg_rows;
+      tag_start_n <= !cfg_start;
     end
   end
 
-  assign head_rows  = tag_rows;
-  assign head_start = tag_start;
+  assign head_rows  = ~tag_rows_n;
+  assign head_start = !tag_start_n;
 
   // ---------------------------------------------------------------------------
   // Lane unscrambling
@@ -146,94 +148,136 @@ module smx_feeder
   // Distribution pipeline
   // ---------------------------------------------------------------------------
 
+  // Three register slices run from the south pins to the farthest tile pair.
+  // Slices 0 and 2 hold the complement of what they carry and slice 1 the
+  // true value. The kit's flop has only an inverted output, so each slice
+  // takes the one before it as it comes out of the flop, and slice 2 drives
+  // the RAM and tile pins in true polarity with no inverter in between.
+
   // Every tile gets its own copy of the control and of its block rows, so
   // that each copy sits with its tile's slices. Words of a tile whose slice
   // is not valid in the block are not loaded.
   for (genvar t = 0; t < TILES; t++) begin : g_tile_stage
-    logic         valid_q [STAGES];
-    logic         load_q  [STAGES];
-    logic [5:0]   beat_q  [STAGES];
-    logic         half_q  [STAGES];
-    logic [7:0]   rows_q  [STAGES];
-    logic [255:0] word_q  [STAGES];
+    logic         valid_0_n;
+    logic         load_0_n;
+    logic [5:0]   beat_0_n;
+    logic         half_0_n;
+    logic [7:0]   rows_0_n;
+    logic [255:0] word_0_n;
 
+    logic         valid_1;
+    logic         load_1;
+    logic [5:0]   beat_1;
+    logic         half_1;
+    logic [7:0]   rows_1;
+    logic [255:0] word_1;
+
+    logic         valid_2_n;
+    logic         load_2_n;
+    logic [5:0]   beat_2_n;
+    logic         half_2_n;
+    logic [7:0]   rows_2_n;
+    logic [255:0] word_2_n;
+
+    // Slice 0
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_q[0] <= 1'b0;
+        valid_0_n <= 1'b1;
       end else begin
-        valid_q[0] <= pop;
+        valid_0_n <= !pop;
       end
       if (pop) begin
-        load_q[0] <= pop_slices[t];
-        beat_q[0] <= pop_beat;
-        half_q[0] <= pop_half;
-        rows_q[0] <= pop_rows[t];
+        load_0_n <= !pop_slices[t];
+        beat_0_n <= ~pop_beat;
+        half_0_n <= !pop_half;
+        rows_0_n <= ~pop_rows[t];
       end
       if (pop && pop_slices[t]) begin
-        word_q[0] <= head_word[t];
+        word_0_n <= ~head_word[t];
       end
     end
 
-    for (genvar k = 1; k < STAGES; k++) begin : g_slice
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          valid_q[k] <= 1'b0;
-        end else begin
-          valid_q[k] <= valid_q[k-1];
-        end
-        if (valid_q[k-1]) begin
-          load_q[k] <= load_q[k-1];
-          beat_q[k] <= beat_q[k-1];
-          half_q[k] <= half_q[k-1];
-          rows_q[k] <= rows_q[k-1];
-        end
-        if (valid_q[k-1] && load_q[k-1]) begin
-          word_q[k] <= word_q[k-1];
-        end
+    // Slice 1
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_1 <= 1'b0;
+      end else begin
+        valid_1 <= !valid_0_n;
+      end
+      if (!valid_0_n) begin
+        load_1 <= !load_0_n;
+        beat_1 <= ~beat_0_n;
+        half_1 <= !half_0_n;
+        rows_1 <= ~rows_0_n;
+      end
+      if (!valid_0_n && !load_0_n) begin
+        word_1 <= ~word_0_n;
       end
     end
 
-    assign wr_valid[t] = valid_q[STAGES-1];
-    assign wr_load[t]  = valid_q[STAGES-1] && load_q[STAGES-1];
-    assign wr_beat[t]  = beat_q[STAGES-1];
-    assign wr_half[t]  = half_q[STAGES-1];
-    assign wr_rows[t]  = rows_q[STAGES-1];
-    assign wr_word[t]  = word_q[STAGES-1];
+    // Slice 2
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_2_n <= 1'b1;
+      end else begin
+        valid_2_n <= !valid_1;
+      end
+      if (valid_1) begin
+        load_2_n <= !load_1;
+        beat_2_n <= ~beat_1;
+        half_2_n <= !half_1;
+        rows_2_n <= ~rows_1;
+      end
+      if (valid_1 && load_1) begin
+        word_2_n <= ~word_1;
+      end
+    end
+
+    assign wr_valid[t] = !valid_2_n;
+    assign wr_load[t]  = !valid_2_n && !load_2_n;
+    assign wr_beat[t]  = ~beat_2_n;
+    assign wr_half[t]  = !half_2_n;
+    assign wr_rows[t]  = ~rows_2_n;
+    assign wr_word[t]  = ~word_2_n;
   end
 
-  // Hub copy for the buffer control
-  logic       hub_stage_valid [STAGES];
-  logic [5:0] hub_stage_beat  [STAGES];
-  logic       hub_stage_half  [STAGES];
+  // Hub copy for the buffer control, in the same polarities
+  logic       hub_valid_0_n;
+  logic [5:0] hub_beat_0_n;
+  logic       hub_half_0_n;
+  logic       hub_valid_1;
+  logic [5:0] hub_beat_1;
+  logic       hub_half_1;
+  logic       hub_valid_2_n;
+  logic [5:0] hub_beat_2_n;
+  logic       hub_half_2_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hub_stage_valid[0] <= 1'b0;
+      hub_valid_0_n <= 1'b1;
+      hub_valid_1   <= 1'b0;
+      hub_valid_2_n <= 1'b1;
     end else begin
-      hub_stage_valid[0] <= pop;
+      hub_valid_0_n <= !pop;
+      hub_valid_1   <= !hub_valid_0_n;
+      hub_valid_2_n <= !hub_valid_1;
     end
     if (pop) begin
-      hub_stage_beat[0] <= pop_beat;
-      hub_stage_half[0] <= pop_half;
+      hub_beat_0_n <= ~pop_beat;
+      hub_half_0_n <= !pop_half;
+    end
+    if (!hub_valid_0_n) begin
+      hub_beat_1 <= ~hub_beat_0_n;
+      hub_half_1 <= !hub_half_0_n;
+    end
+    if (hub_valid_1) begin
+      hub_beat_2_n <= ~hub_beat_1;
+      hub_half_2_n <= !hub_half_1;
     end
   end
 
-  for (genvar k = 1; k < STAGES; k++) begin : g_hub_slice
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        hub_stage_valid[k] <= 1'b0;
-      end else begin
-        hub_stage_valid[k] <= hub_stage_valid[k-1];
-      end
-      if (hub_stage_valid[k-1]) begin
-        hub_stage_beat[k] <= hub_stage_beat[k-1];
-        hub_stage_half[k] <= hub_stage_half[k-1];
-      end
-    end
-  end
-
-  assign hub_valid = hub_stage_valid[STAGES-1];
-  assign hub_beat  = hub_stage_beat[STAGES-1];
-  assign hub_half  = hub_stage_half[STAGES-1];
+  assign hub_valid = !hub_valid_2_n;
+  assign hub_beat  = ~hub_beat_2_n;
+  assign hub_half  = !hub_half_2_n;
 
 endmodule
