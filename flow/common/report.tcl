@@ -71,12 +71,22 @@ proc report_stage {stage_dir} {
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# Timing keeps its estimates until the extraction is read back as SPEF, once
-# for each corner of the session.
+# Routed wires are extracted by OpenROAD from a DEF of the design as it
+# stands, because sign-off times that extraction. The layout tool's own
+# extractor spreads a long wire's coupling along the wire, where OpenROAD
+# puts all of it on the wire's far end, and that made a clock leaf of the
+# top 7.8 ps early at FF. Timing keeps its estimates until the SPEF is read
+# back, once for each corner of the session.
 proc read_extracted {stage_dir design} {
+  set def  [file join $stage_dir $design.extract.def]
   set spef [file join $stage_dir $design.spef]
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  write_def $def
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/common/extract.tcl \
+    >& [file join $stage_dir $design.extract.log]
+  file delete $def
+
   if {[info exists ::env(TIMING_CORNERS)] && [llength $::env(TIMING_CORNERS)] > 1} {
     foreach corner [string tolower $::env(TIMING_CORNERS)] {
       read_spef -corner $corner $spef
