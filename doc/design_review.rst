@@ -14,7 +14,11 @@ revised clock plan, which saw only the requirements and the specification's
 clocking, floorplan and power sections. Rows D1 to D10 come from a review of
 the score buffer clock gates of release 1.1, which saw only the requirements
 and the specification's design, timing, resets, clocking, floorplan and power
-sections with the list of changes after freeze. Where such a row names a section that
+sections with the list of changes after freeze. Rows E1 to E10 come from a
+review of release 1.2, which saw only the requirements and the revised
+sections on the feeder's register polarity, the block schedule with the
+tile's maximum store, the clocks with their order rules, scan, and the RAM
+clock check. Where such a row names a section that
 the review did not see, the fix column says where the plan covers it. Each finding, its fix in the plan and the test
 or run that covers it are listed below. The fixes are part of the Louny-SMX
 specification.
@@ -339,6 +343,82 @@ specification.
        the specification now states the difference. The drop was not
        analysed at 3.5 mW per RAM.
      - not checked
+   * - E1
+     - The score input lead was set at the clock gates, against a mean that
+       leaves gates out, and at SS only. At the low end of an 8 to 28 ps
+       window at the gates, the registers behind them lag the mean at FF.
+     - moderate
+     - The lead is stated at the registers' clock pins, at most 28 ps at SS,
+       with its FF figure (about 18 ps) derived, inside the port register
+       limit at both corners.
+     - sign-off clocks check (port registers from the mean); flow clock
+       report
+   * - E2
+     - The head register is led with the other input registers but feeds
+       slice 0 with no logic between, so every one of its 2,048 bits would
+       need the lead back in hold delay one stage later.
+     - moderate
+     - The head to slice 0 path falls under the slice rule: slice 0 is
+       clocked no later than the head.
+     - sign-off slack check at FF; hold cell report by class
+   * - E3
+     - The slice rule ordered gate taps at no stated corner. Two nets 5 ps
+       apart at SS can swap by 8 ps at FF, where hold binds.
+     - moderate
+     - The rule is stated at the flops' clock pins and checked at SS and FF.
+       A path that still misses hold gets hold cells.
+     - sign-off slack check at FF; hold cell report by class
+   * - E4
+     - The order of the RAM taps and the rule moves was not stated. A slice
+       moved 25 ps earlier after its RAM was tapped 20 ps ahead of it leaves
+       the RAM lagging.
+     - moderate
+     - The rules move clock pins first, and the RAM gates are tapped last,
+       against the registers' final clocks.
+     - flow clock report (RAM leads); sign-off slack check
+   * - E5
+     - Section 1.3 gave 2,183 hold cells on the score inputs and section 10.1
+       gave 3,451 for the same paths.
+     - minor
+     - Both figures stand, with what each counts: 2,171 and 12 on the data
+       bits, 3,451 for the whole score input class.
+     - document only
+   * - E6
+     - In shift every RAM gate is open while ``ce_in`` comes from shifting
+       flops, so a RAM clock rises without an access, against the rule of
+       section 10.3.
+     - moderate
+     - No RTL change. The rule is stated for ``scan_en`` at 0. Shift power is
+       not a target, and the test enable keeps the gate's latch on the scan
+       path. The RAM clock check is off in the scan shift simulation.
+     - RAM clock check in every testbench run (``scan_en`` at 0)
+   * - E7
+     - The tile outline fit the synthesized area without the bypass by
+       1.1 um2, less than the 3.3 um2 that the removal adds, so routed
+       utilization could pass 68%.
+     - moderate
+     - The outline is kept. The routed utilization of the new tile is
+       measured and given with the tile's figures; the floorplan check
+       allows 53.7 to 71.0%.
+     - floorplan check (utilization); sign-off report
+   * - E8
+     - 47,013 flops over 16 chains make about 2,940 a chain, not 3,200.
+     - minor
+     - Corrected.
+     - scan shift simulation (chain lengths)
+   * - E9
+     - A scan hop can see more than the tree's 40 ps of skew: a led score
+       register next to a late flop, or a hop into a tile.
+     - minor
+     - The bound is stated as the tree's skew plus the largest lead plus the
+       tiles' window, and the chains are reordered after the rule moves.
+     - sign-off slack check in mode shift
+   * - E10
+     - The definition of a trunk as a net that reaches no register or macro
+       pin also takes in leaf nets that drive only clock gates.
+     - minor
+     - Clock gates are added to the definition.
+     - document only
 
 Checked and found sound
 =======================
@@ -365,3 +445,12 @@ mid-block, the RAM contents after it, the gates opened in shift, the setup
 arithmetic at the enable and at the RAM inputs, the RAM input hold, the read
 path at SS, the clock power of 3.17 mW per RAM, the tree balance and the
 cell margin.
+
+The review of release 1.2 found sound: the polarity chain from the head to
+the RAM and tile pins at a block boundary, a tile that is valid in one block
+and not the next, the valid flags' reset value of 1 in their inverted form,
+a core reset in mid-block with one word in flight, the scan image of the
+inverted registers and the chains' end-to-end polarity after a reorder, the
+row store's cycle table and margins at both LANES values with gaps and
+back-pressure, the latency sums, the 482 ps input budget, and the counts of
+4,449 inverted flops and 8,466 removed cells.

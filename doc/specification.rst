@@ -124,6 +124,102 @@ top-06). Most of the top's stand on the score inputs and the feeder's
 distribution stages, where the top's clock insertion meets a minimum input
 delay of 0.
 
+Feeder register polarity
+------------------------
+
+The kit's scan flop has only an inverted output. A register that takes the
+previous register's value unchanged therefore needs an inverter between the
+two flops, and synthesis keeps every register in the polarity that the RTL
+stores. The feeder's distribution slices hold the data in alternating
+polarity to avoid these inverters. Slices 0 and 2 store the complement of
+what they carry and slice 1 stores the true value, so each slice takes the
+previous flop's output as it is, and slice 2 drives the RAM write data and the
+tile inputs in true polarity from its flop's output. The block tag stores the
+complement for the same reason, between the core's configuration register
+and ``head_rows``. Every port of the feeder and of the top, the RAM write data
+and the tile inputs keep the polarity given in the Louny-SMX interface,
+section 1.
+
+The registers that store the complement are listed in the next table. A
+complement register that has a reset is reset to the complement of its
+former reset value, so the valid flags of slices 0 and 2 are reset to 1, in
+every tile copy and in the hub copy. The other complement registers have no
+reset. Note that the scan image of these
+registers holds the complement of the value they carry.
+
+========================================= ===== ======= ==========================================
+Registers                                 Reset Flops   Place
+========================================= ===== ======= ==========================================
+``tag_rows_n``, ``tag_start_n``           none  65      block tag at the pins
+``valid_0_n``                             1     8       slice 0, one per tile
+``load_0_n``, ``beat_0_n``, ``half_0_n``, none  2,176   slice 0, one set per tile
+``rows_0_n``, ``word_0_n``
+``valid_2_n``                             1     8       slice 2, one per tile
+``load_2_n``, ``beat_2_n``, ``half_2_n``, none  2,176   slice 2, one set per tile
+``rows_2_n``, ``word_2_n``
+``hub_valid_0_n``, ``hub_valid_2_n``      1     2       hub copy, slices 0 and 2
+``hub_beat_0_n``, ``hub_half_0_n``,       none  14      hub copy, slices 0 and 2
+``hub_beat_2_n``, ``hub_half_2_n``
+total                                           4,449
+========================================= ===== ======= ==========================================
+
+The skid entry of the input buffer keeps the true polarity, and its beat
+reaches the head multiplexer through one inverter per bit (2,048 cells). A
+stored skid beat and a beat from ``s_data`` meet at that multiplexer in
+opposite polarity, and no unate cell joins them without one inversion. A
+buffer of two entries with a read multiplexer would avoid the inverter, but
+both entries would then be loaded straight from the pins. That is the path
+that limits hold at the input. With ideal clocks at SS the direct path to
+the skid entry has a hold slack of -1.8 ps and the path through the
+multiplexer +25.9 ps, and in the routed top of release 1.1 the direct path
+took 2,171 hold cells on 1,713 of its 2,048 bits, while the multiplexer path
+took 12 of its own (both within the 3,451 of the score input class in
+section 10.1, which also counts the head's and the control registers'). A second direct entry would be expected to need about as
+many hold cells as it saves inverters. The input buffer is therefore kept as
+it was, and its registers still pair one to one with those of release 1.1.
+
+The change leaves the top's register count at 21,117 and removes 8,466
+synthesized cells. The counts of the synthesized top before and after the
+change are given below. The size figure is the one judged by the sign-off
+command and leaves out the 24 macros.
+
+=============================================== ============= ==========
+Figure                                          Release 1.1   Now
+=============================================== ============= ==========
+cells, size check of the sign-off command       53,271        44,805
+cells, synthesis report (with macros)           53,295        44,829
+registers                                       21,117        21,117
+inverters                                       15,866        7,277
+inverters behind a feeder flop                  10,793        2,198
+=============================================== ============= ==========
+
+Of the 2,198 inverters still behind a feeder flop, 2,048 follow the skid
+entry, 64 the skid select copies and 64 the block tag, which the buffer
+control also reads as a multiplexer input. The rest are single control bits
+that are read in both polarities.
+
+The change was shown equal to release 1.1 as follows.
+
+* Every run of the testbench passes on the RTL, and on the synthesized
+  netlist from three random start states and from all ones.
+* The synthesized top is proved equal to the RTL by the project's
+  equivalence check (registers matched by behaviour, from any start state
+  that the RTL allows).
+* The feeder of release 1.1 is proved equal, register by register, to the
+  feeder of this release synthesized alone. All 10,810 registers are paired,
+  and 4,449 of them hold the complement of their partner. The reverse proof
+  (this release's feeder against the synthesized feeder of release 1.1) and
+  the proof of this release's feeder against its own netlist, with every
+  register in the polarity of the RTL, also pass. A netlist with one reset
+  value left uninverted, and one with an inversion left out between two
+  slices, were each seen to fail the first proof.
+
+The equivalence check takes only a netlist as the candidate, so no proof
+compares the two RTL texts directly. Each proof passes through a netlist of
+one release, and the register by register proofs cover the feeder alone.
+With two clocks the check at the top does not look for glitches on clocks
+and resets.
+
 Ports
 =====
 
@@ -382,6 +478,101 @@ read of the previous block. The maximum pass writes only m and the sum pass
 writes only l, so the two blocks of a row that are in flight never share a
 value.
 
+Row store of the running maximum
+--------------------------------
+
+Each tile keeps a row store with the m', a, masked flag and start flag of
+each of its eight rows. The store is written one cycle after ``mx_valid``
+(``store_write``) and is read by the row that the read pins give
+(``rd_beat[5:3]``) in the cycle of each read word. A lookup sees a store write
+from the next cycle on, and the store has no bypass. The schedule must
+therefore hold the following rule at every supported LANES value. A row's m'
+is written into the store before the row's first read of the block, and it is
+never written in a cycle in which the row is read.
+
+The rule follows from the fixed depths of the block schedule. In the next
+table, cycle 0 is the cycle in which beat 0 of block n is at the tile's write
+pins, blocks arrive at full rate, and row i belongs to tile t. The maximum
+pass takes 11 + t cycles from its take strobe to ``mx_valid`` at tile t:
+staging and collection (2), the walk to tile t (t), compare and update (2),
+the rescale factor (6) and the output register (1). The read of block n
+starts with the RAM sampling address 0 at the end of cycle 64, and word a is
+at the tile's read pins in cycle 65 + a x ``WORD_CYCLES``.
+
+======================================== ============ ============
+Event for row i of tile t                LANES = 8    LANES = 4
+======================================== ============ ============
+last word at the write pins              8i + 7       8i + 7
+block maximum taken by the maximum pass  8i + 12      8i + 12
+m' at the tile (``mx_valid``)            8i + 23 + t  8i + 23 + t
+store write (``store_write``)            8i + 24 + t  8i + 24 + t
+first read of block n                    8i + 65      16i + 65
+last read of block n                     8i + 72      16i + 79
+last read of block n - 1                 8i + 8       16i - 49
+======================================== ============ ============
+
+At LANES = 4 the previous block's read lies 128 cycles earlier, because
+block n is admitted 65 cycles after block n - 1's last beat. The margins of
+the rule are given in the next table.
+
+============================================== ============== ===============
+Margin                                         LANES = 8      LANES = 4
+============================================== ============== ===============
+first read after the store write               41 - t         41 + 8i - t
+                                               (34 to 41)     (34 to 97)
+store write after block n - 1's last read      16 + t         73 - 8i + t
+                                               (16 to 23)     (17 to 80)
+============================================== ============== ===============
+
+These are the smallest margins. A gap in ``s_valid`` before a row's last
+word delays its m' and its read by the same number of cycles, and a gap after
+it delays only the read. No gap brings block n's writes closer to block
+n - 1's read, because at LANES = 8 they follow block n - 1's last write and at
+LANES = 4 they wait for its admission. A row that is not valid in a block is
+read with the others but gets no m', so it has no store write in that block.
+
+The rule is checked inside the tile by the assertions below, in every
+testbench run. They start after the first complete reset and are off while
+the tile's reset is asserted.
+
+================ ==============================================================
+Assertion        Checks for each row
+================ ==============================================================
+``a_max_fresh``  the first read of a valid row comes after its store write of
+                 that block
+``a_max_apart``  no lookup of the row (``read_load`` with ``rd_beat[5:3]`` equal
+                 to the row) falls in the cycle of the row's store write
+``a_max_held``   no store write of the row falls between its first and its last
+                 read
+================ ==============================================================
+
+Both LANES values were simulated without the bypass. At LANES = 8 every
+testbench run passes in the sign-off bench. At LANES = 4 the package was set
+to 4 in a copy, and every testbench run passes both in four states and in a
+two-state build with the sign-off bench's options, with 128 cycles per block
+in the workload. The sign-off command itself was not run at LANES = 4, and no
+LANES = 4 build was synthesized.
+
+The bypass was a 32-bit two-way select in front of ``read_max``, with its
+select taken from ``store_write``. The next table compares the synthesized
+tile with and without it, at LANES = 8.
+
+================================ ============= ================
+Figure                           With bypass   Without bypass
+================================ ============= ================
+synthesized cells                28,578        28,646
+cell area                        3,660.878 um2 3,664.187 um2
+registers                        3,237         3,237
+================================ ============= ================
+
+The tile grows by 68 cells (0.24%) although logic was removed, because
+synthesis maps the surrounding logic differently. The same synthesis with
+the bypass restored gives 28,578 cells again. The outline of section 14
+stays, because 3,664 um2 x 1.2 / 0.68 gives 6,466 um2, which still fits the
+core of 67.284 x 96.12 um (6,467 um2). The routed utilization of 68.1% is
+expected to rise by about 0.05 points. That figure is an estimate, because
+the tile has not been laid out again.
+
 Latency
 -------
 
@@ -625,10 +816,10 @@ its side of the crossing.
 
 ``core_clk`` enters at the middle of the south edge. One balanced tree drives
 every register and clock gate of the top and the eight tile clock pins. Its
-trunks, the nets that reach no register or macro pin, run on M6 and M7 from a
-BUFx24 root, because these layers have about 60% of the resistance of M5.
-Leaf buffers drive at most 20 pins within 20 um, and the tree is built to a
-skew limit of 40 ps.
+trunks, the nets that reach no register, clock gate or macro pin, run on M6
+and M7 from a BUFx24 root, because these layers have about 60% of the
+resistance of M5. Leaf buffers drive at most 20 pins within 20 um, and the
+tree is built to a skew limit of 40 ps.
 
 Each tile has its own tree behind its entry gate. The tile's timing view
 gives its insertion delay as the latency of its clock pin, about 200 ps at SS
@@ -665,6 +856,50 @@ from it, each through its own clock gate beside the RAM's clock pin, about
 can only join the tree where a net runs near the RAM, so the lead varies from
 RAM to RAM, and at FF the rest of the RAMs' 50 ps hold time is met by hold
 cells at their inputs. The read data gets the lead back.
+
+Clock order of register stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds rules to the tree for three classes of paths that needed
+most of release 1.1's hold cells. The tree is built as before, the rules
+then move clock pins between its nets, and the RAM gates are tapped last,
+so that the RAM leads of the table above are set against the registers'
+final clocks. Every rule is stated at the flops' clock pins and checked at
+SS and FF, and a path that still misses hold gets hold cells.
+
+============================== ============================================ =====================
+Paths                          Rule                                         Hold cells, rel. 1.1
+============================== ============================================ =====================
+distribution slice to slice,   the capturing flop is clocked no later than  2,223
+and head to slice 0            the launching flop
+score inputs into the skid     the skid and head registers are clocked      3,451
+entry and the head             ahead of the mean, by at most 28 ps at SS
+scan hops                      chains are reordered by clock leaf after the 3,381
+                               rule moves (section 10.4)
+============================== ============================================ =====================
+
+The hold cell counts are taken from release 1.1's routed top, each chain of
+hold cells counted once at its endpoint. A slice-to-slice path, and the path
+from the head into slice 0, has no logic between its flops, because the
+slices carry the data in alternating polarity. Its hold then rests on its
+wire and on the order of the two clocks, so the head's lead must be matched
+by slice 0. The setup of these paths keeps the period less the wire and the
+skew, several hundred picoseconds at SS.
+
+The score inputs have 482 ps at SS (847 ps less the 340 ps input budget and
+the 25 ps uncertainty), so a lead of 28 ps leaves 454 ps. At FF the same
+tree nets give about 0.64 of the SS lead, so a lead of 28 ps at SS is about
+18 ps at FF. That covers the clock insertion's derate (about 14.5 ps at
+290 ps) which a minimum input delay of 0 otherwise leaves to hold cells. The
+lead stays inside the port register limit of 42.35 ps at both corners.
+
+The tile clock pins are tapped from the tree net that brings each pin plus
+its view's latency closest to the top's mean. A trunk cannot cross a tile
+from east to west, because the tiles block M2 to M6 and the top's next
+horizontal layer, M8, carries the power mesh. A trunk whose loads lie on
+both sides of a tile must therefore branch in a channel, or its route
+leaves the tree builder's estimate (in release 1.1 one trunk routed 264 um
+against 150 um and clocked tiles 4 and 5 62 and 49 ps late).
 
 Clock gating
 ------------
@@ -798,7 +1033,9 @@ Shift and capture
 
 In mode ``shift`` the gate's test enable is 1 and every RAM is clocked at
 100 MHz, as in release 1.0, and written at random from the shifting
-registers. RAM contents are not part of any chain. ``core_rst_q`` is a scan
+registers. The rule that a RAM is clocked only in a cycle with an access
+therefore holds with ``scan_en`` at 0 only. Shift power is not a target,
+and the test enable keeps the gate's latch on the standard scan path. RAM contents are not part of any chain. ``core_rst_q`` is a scan
 flop like the sources of ``ce``, so in capture (``scan_en`` at 0) each gate
 passes the capture edge exactly when the shifted-in ``ce`` and
 ``core_rst_q`` are 1, independent of the level of ``core_rst_n``. The RAM read
@@ -841,10 +1078,19 @@ Chain           Content
 16              the ring_clk flops alone
 =============== ================================================================
 
-Each of chains 0 to 15 holds about 3,200 flops. Chain 16 is kept apart so
+Each of chains 0 to 15 holds about 2,940 flops. Chain 16 is kept apart so
 that no chain crosses between the asynchronous clocks. The flow's constraints
 leave ``scan_en`` free so that the shift paths get hold repair. The chains
-are stitched by location after the first global placement.
+are stitched by location after the first global placement, and each top
+segment is reordered once the clock tree is built. Flops on one leaf net
+then follow each other, leaves under one parent net follow each other, and
+each group is walked nearest first from where the last one ended. A chain
+keeps its flops, its ports and its tile segments, and no chain ends on a
+synchronizer's first stage. A hop that still joins two leaves launches and
+captures on clocks that can differ by the tree's skew of 40 ps plus the
+largest score input lead (28 ps), and by the tiles' window of 30 ps where it
+enters a tile. Hold repair with ``scan_en`` free covers such hops, and shift
+at 100 MHz leaves their setup free.
 
 Floorplan
 =========
@@ -993,6 +1239,21 @@ zeros          -0, +0 and subnormals of both signs at every score position, rows
                whose maximum is zero or a subnormal, in sequences of four blocks
 ============== =====================================================================
 
+RAM clock check
+---------------
+
+The score buffer model used in every testbench run, on the RTL and on the
+synthesized and final netlists, carries the testbench's RAM clock check
+(``smx_tb_ram_clock``). It reads only the RAM's own pins and fails the run
+when ``clk`` rises while ``ce_in`` is not 1, because a score buffer may be
+clocked only in a cycle with a read or a write (section 10.3). A rise to an
+unknown level before reset has acted is not counted. The scan shift
+simulation turns the check off, since shift opens every RAM gate. The check
+cannot see reset, so an edge at the first reset edge, while ``ce`` still
+holds its value from before the reset, would not be caught. ``make
+test-ram-clock`` runs the bench on a copy of the RTL whose gate is always
+enabled and requires the check to fail it.
+
 Project scripts
 ---------------
 
@@ -1056,4 +1317,16 @@ Release   Change                                   Reason
 1.1       a clock gate in front of each score      power record of release 1.0: the RAMs drew
           buffer, inside ``smx_score_ram``         52.9 to 55.3 mW at every load because their
           (section 10.3)                           clock pins toggled in every cycle
+1.2       the feeder's distribution slices, hub    synthesized cell report of record top-06: about
+          copy and block tag in alternating        10,500 inverters, one behind each feeder flop
+          polarity (section 1.3)
+1.2       the tile's store bypass of the running   mutant report of release 1.0: top mutant 0, the
+          maximum removed, with the assertion      bypass select stuck, survived because the
+          ``a_max_apart`` (section 5.2)            bypass never fires
 ========= ======================================== ================================================
+
+Release 1.2 also changes the top's clock tree and scan order (sections 10.1
+and 10.4), for the hold cell count of release 1.1 (9,964 cells). These are
+layout changes, and the RTL stays as it is for them. The RAM clock check of
+section 13.2 lives in the RAM's simulation model and the testbench, not in
+the RTL.
