@@ -30,3 +30,7 @@ layout_run    = $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -log $(2)
 # ----------------------------------------------------------------------------
 # $(1) work folder, $(2) netlist, $(3) hints folder of the synthesis
 equiv_run = tools/equiv.sh $(1) $(2) $(3)
+
+# $(1) work folder, $(2) synthesis folder of the candidate, $(3) that of
+# release 1.1's feeder, or empty for the proof against its text alone
+equiv_feeder_run = tools/equiv_feeder.sh $(1) $(2) $(3)
