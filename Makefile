@@ -234,6 +234,51 @@ $(foreach level,$(LEVELS),$(if $($(level).abstract),$(eval $(call abstract_rules
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Feeder against release 1.1
+# ----------------------------------------------------------------------------
+# The feeder is synthesized alone under the top's register rules, once from
+# each text. equiv-feeder proves this release's feeder against release
+# 1.1's text, release 1.1's netlist against this release's text, and this
+# release's netlist against its own text with every register in the polarity
+# of the RTL. test-equiv-feeder requires the first proof to find the bad
+# case different.
+FEEDER_EQUIV := $(BUILD)/equiv_feeder
+
+feeder.design         := smx_feeder
+feeder.sdc            := tests/cases/equiv/smx_feeder.sdc
+feeder.macro_lefs     :=
+feeder.macro_libs      =
+feeder.texts          := new release lost_inversion
+feeder.new            := rtl/top/smx_feeder.sv
+feeder.release        := tests/cases/equiv/smx_feeder_release_1_1.sv
+feeder.lost_inversion := tests/cases/equiv/smx_feeder_lost_inversion.sv
+
+feeder_synth_env = $(call level_env,feeder,SS) SYNTH_RTL='rtl/smx_pkg.sv $(feeder.$(1))' \
+                   SYNTH_BLACKBOXES= SYNTH_EFFORT=$(SYNTH_EFFORT)
+
+# $(1) text
+define feeder_synth_rules
+$(FEEDER_EQUIV)/synth_$(1)/inputs.sha256: rtl/smx_pkg.sv $(feeder.$(1)) $(feeder.sdc) $(SYNTH_SCRIPT) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(call feeder_synth_env,$(1)))
+
+$(FEEDER_EQUIV)/synth_$(1)/smx_feeder.v: $(FEEDER_EQUIV)/synth_$(1)/inputs.sha256
+	$$(call timed_run,synth-feeder-$(1),$$(@D),env $$(call feeder_synth_env,$(1)) STAGE_DIR=$$(@D) $$(call synth_run,$$(@D)))
+endef
+
+$(foreach text,$(feeder.texts),$(eval $(call feeder_synth_rules,$(text))))
+
+feeder_equiv_env = LIB_FILES='$(LIBS_SS)' THREADS=$(THREADS) FEEDER_RELEASE_RTL='rtl/smx_pkg.sv $(feeder.release)'
+
+equiv-feeder: $(FEEDER_EQUIV)/synth_new/smx_feeder.v $(FEEDER_EQUIV)/synth_release/smx_feeder.v
+	env $(feeder_equiv_env) FEEDER_RTL='rtl/smx_pkg.sv $(feeder.new)' \
+	  $(call equiv_feeder_run,$(FEEDER_EQUIV)/proofs,$(FEEDER_EQUIV)/synth_new,$(FEEDER_EQUIV)/synth_release)
+
+test-equiv-feeder: $(FEEDER_EQUIV)/synth_lost_inversion/smx_feeder.v
+	$(call expect_exit_1,env $(feeder_equiv_env) $(call equiv_feeder_run,$(FEEDER_EQUIV)/lost_inversion,$(FEEDER_EQUIV)/synth_lost_inversion,))
+
+.PHONY: equiv-feeder test-equiv-feeder
+
+# ----------------------------------------------------------------------------
 # Top timing by mode
 # ----------------------------------------------------------------------------
 # Each mode is timed in a session of its own on the final SPEF, at SS and FF.
@@ -553,7 +598,7 @@ early-top: place-top
 early: early-tile early-top
 
 # Lanes
-ci-flow: equiv-final-tile equiv-final-top
+ci-flow: equiv-final-tile equiv-final-top equiv-feeder test-equiv-feeder
 ci-signoff: function early-tile early-top
 ci-checks: test-model test-own-checks test-ram-clock check-floorplan-tile check-floorplan-top flow-gates
 
@@ -564,6 +609,8 @@ ifdef CI_LANES
 $(BUILD)/smx_tile/final/inputs.sha256: | $(BUILD)/smx_tile/abstract/smx_tile.lef
 $(BUILD)/smx_top/synth/inputs.sha256: | $(BUILD)/smx_tile/final/smx_tile.odb
 equiv-final-tile: | equiv-final-top
+equiv-feeder: | equiv-final-tile
+test-equiv-feeder: | equiv-feeder
 
 early-tile: | function
 early-top: | early-tile

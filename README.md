@@ -138,6 +138,15 @@ target scripts; `make signoff SIGNOFF_FLAGS=--release` adds the release
 bars to both sign-off runs, as the release run did. `make views` writes the hand-off views of both levels and
 `make check-views` reads them back; the integration notes list them.
 
+`make equiv-feeder` repeats the register by register proofs of the feeder
+against release 1.1 (specification, section 1.3 "Feeder register polarity")
+in `build/equiv_feeder/`, and fails unless all three pass. It reports the
+registers paired and those in complement with release 1.1 (10,810 and
+4,449). `make test-equiv-feeder` requires the first proof to find a feeder
+with one inversion left out between two slices different, and an answer
+other than that difference fails it. From an empty build folder with
+`THREADS=4` they took 66 s and 48 s. Both run in `make ci`.
+
 Required tools: `signoff` (the installed sign-off command, which is the
 project's sign-off), OpenROAD, Yosys, KLayout and Verilator, Python 3.11, and
 the synthesis, layout, simulation and equivalence tools that `tools/README.rst`
