@@ -118,6 +118,13 @@ gates. The top then synthesizes to 53,295 cells by the synthesis report,
 mapping of the surrounding logic moved as well. That leaves 2,705 cells
 (4.8%) under the limit.
 
+Release 1.2 stores alternate feeder stages inverted (section 1.3), which
+removes 8,466 of those inverters. The top then synthesizes to 44,805 cells
+by the sign-off size check (53,271 in release 1.1), with the same 21,117
+registers and 7,277 inverters. The tile without its store bypass
+synthesizes to 28,646 cells, 68 more than before, because the mapping of
+the surrounding logic moved.
+
 Layout adds the clock trees, repair buffers and hold buffers. The tile
 gains 2,413 hold buffers (record tile-02) and the top 21,965 (record
 top-06). Most of the top's stand on the score inputs and the feeder's
@@ -206,7 +213,8 @@ The change was shown equal to release 1.1 as follows.
   equivalence check (registers matched by behaviour, from any start state
   that the RTL allows).
 * The feeder of release 1.1 is proved equal, register by register, to the
-  feeder of this release synthesized alone. All 10,810 registers are paired,
+  feeder of this release synthesized alone (``make equiv-feeder``, which
+  runs in ``make ci``). All 10,810 registers are paired,
   and 4,449 of them hold the complement of their partner. The reverse proof
   (this release's feeder against the synthesized feeder of release 1.1) and
   the proof of this release's feeder against its own netlist, with every
