@@ -121,7 +121,8 @@ top.ROUTING_ADJUSTMENT      := 0.25
 top.eco.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
                     CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS SCAN_CHAINS CLOCK_TREE_BUILT \
                     TIMING_CORNERS ECO_SKEW_LIMIT ECO_SKEW_AIM ECO_SKEW_REACH ECO_SKEW_TRIES ECO_CLOCK_SLEW \
-                    ECO_SKEW_BUFFERS ECO_SKEW_ROUNDS ECO_SKEW_HELD_PORTS ECO_SKEW_ABOVE_GATES
+                    ECO_SKEW_BUFFERS ECO_SKEW_ROUNDS ECO_SKEW_HELD_PORTS ECO_SKEW_ABOVE_GATES \
+                    HOLD_DONT_USE ECO_HOLD_ROUNDS
 
 top.ECO_SKEW_LIMIT      := 5
 top.ECO_SKEW_AIM        := 3.5
@@ -147,6 +148,10 @@ top.ECO_SKEW_ABOVE_GATES := 1
 # setup in hand, and its setup repair shrinks those cells.
 top.eco.HOLD_SLACK_MARGIN  := 8
 top.eco.SETUP_SLACK_MARGIN := 10
+
+# Hold rounds on the sign-off extraction after the repair, each with its
+# placement, routing and extraction.
+top.ECO_HOLD_ROUNDS        := 2
 
 # ----------------------------------------------------------------------------
 # Hand-off and timing by mode

@@ -8,6 +8,8 @@ source flow/common/report.tcl
 source flow/common/scan_stitch.tcl
 source flow/top/scan_trace.tcl
 source flow/top/clock_report.tcl
+source flow/top/hold_cells.tcl
+source flow/top/scan_order.tcl
 
 set block [ord::get_db_block]
 
@@ -181,6 +183,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+reorder_chains_by_leaf $::env(SCAN_CHAINS) $stage_dir/scan_order.rpt
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -214,5 +221,6 @@ if {[catch {check_top_chains $::env(SCAN_CHAINS) $stage_dir/scan_chains.rpt} mes
 estimate_parasitics -placement
 report_stage $stage_dir
 report_top_clocks $stage_dir/clock.rpt
+report_hold_cells $stage_dir/hold_cells.rpt
 
 write_stage $stage_dir $design

@@ -8,6 +8,7 @@ source flow/common/report.tcl
 source flow/common/scan_stitch.tcl
 source flow/top/scan_trace.tcl
 source flow/top/clock_report.tcl
+source flow/top/hold_cells.tcl
 source flow/eco/port_skew.tcl
 source flow/eco/layout.tcl
 source flow/eco/record.tcl
@@ -71,6 +72,43 @@ if {$repaired} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# ----------------------------------------------------------------------------
+# Hold on the sign-off extraction
+# ----------------------------------------------------------------------------
+# The repair's inner rounds time an extraction that reads some long clock
+# wires up to 8 ps early at FF, so hold is repaired once more on the
+# extraction that sign-off uses, and the new cells are placed and routed.
+read_extracted $stage_dir $design
+set hold_rounds {}
+for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  set hold_before [worst_slack -min -scene ff]
+  if {$hold_before >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+  if {!$changed} {
+    remove_fillers
+    set changed 1
+  }
+  set masters [dict get [layout_state] masters]
+  global_route -start_incremental
+  set_dont_use $::env(HOLD_DONT_USE)
+  unset_dont_use $::env(HOLD_CELLS)
+  run_hook eco/hold
+  unset_dont_use $::env(HOLD_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set placed [place_changed $masters]
+  global_route -end_incremental
+  unroute $placed {}
+  mend_routes $stage_dir
+
+  read_extracted $stage_dir $design
+  lappend hold_rounds [format "round %d  hold at FF %+6.1f -> %+6.1f ps, %d cells placed or moved" \
+    $round $hold_before [worst_slack -min -scene ff] [llength $placed]]
+}
+set channel [open $stage_dir/hold_rounds.rpt w]
+puts $channel [join $hold_rounds \n]
+close $channel
+
 if {$changed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -91,5 +129,6 @@ write_stage $stage_dir $design
 read_extracted $stage_dir $design
 report_stage $stage_dir
 report_top_clocks $stage_dir/clock.rpt
+report_hold_cells $stage_dir/hold_cells.rpt
 write_eco_report $stage_dir/eco.rpt $before [eco_figures $registers] \
   [layout_changes $start [layout_state]] $pulls $repaired

@@ -8,6 +8,7 @@ source flow/common/report.tcl
 source flow/common/scan_stitch.tcl
 source flow/top/scan_trace.tcl
 source flow/top/clock_report.tcl
+source flow/top/hold_cells.tcl
 
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -71,3 +72,4 @@ write_stage $stage_dir $design
 read_extracted $stage_dir $design
 report_stage $stage_dir
 report_top_clocks $stage_dir/clock.rpt
+report_hold_cells $stage_dir/hold_cells.rpt
