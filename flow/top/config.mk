@@ -113,6 +113,11 @@ top.route.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYE
 
 top.ROUTING_ADJUSTMENT      := 0.25
 
+# The route stage's repair times its own extraction, which reads some long
+# wires faster than sign-off's, so it aims 10 ps above the period, as the
+# ECO does.
+top.route.SETUP_SLACK_MARGIN := 10
+
 # ----------------------------------------------------------------------------
 # ECO on extracted wires
 # ----------------------------------------------------------------------------
