@@ -352,7 +352,7 @@ specification.
        with its FF figure (about 18 ps) derived, inside the port register
        limit at both corners.
      - sign-off clocks check (port registers from the mean); flow clock
-       report
+       report. The lead is not yet built (record top-09-area-and-hold).
    * - E2
      - The head register is led with the other input registers but feeds
        slice 0 with no logic between, so every one of its 2,048 bits would
@@ -360,14 +360,16 @@ specification.
      - moderate
      - The head to slice 0 path falls under the slice rule: slice 0 is
        clocked no later than the head.
-     - sign-off slack check at FF; hold cell report by class
+     - sign-off slack check at FF; hold cell report by class. The slice
+       rule is not yet built.
    * - E3
      - The slice rule ordered gate taps at no stated corner. Two nets 5 ps
        apart at SS can swap by 8 ps at FF, where hold binds.
      - moderate
      - The rule is stated at the flops' clock pins and checked at SS and FF.
        A path that still misses hold gets hold cells.
-     - sign-off slack check at FF; hold cell report by class
+     - sign-off slack check at FF; hold cell report by class. The slice
+       rule is not yet built.
    * - E4
      - The order of the RAM taps and the rule moves was not stated. A slice
        moved 25 ps earlier after its RAM was tapped 20 ps ahead of it leaves

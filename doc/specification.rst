@@ -119,9 +119,11 @@ mapping of the surrounding logic moved as well. That leaves 2,705 cells
 (4.8%) under the limit.
 
 Release 1.2 stores alternate feeder stages inverted (section 1.3), which
-removes 8,466 of those inverters. The top then synthesizes to 44,805 cells
+removes 8,466 of those inverters. The top then synthesizes to 44,492 cells
 by the sign-off size check (53,271 in release 1.1), with the same 21,117
-registers and 7,277 inverters. The tile without its store bypass
+registers. Against release 1.1's tile view the same RTL gave 44,805 cells
+and 7,277 inverters, and the count moves by a few hundred cells with the
+tile's timing view, which the top's synthesis reads. The tile without its store bypass
 synthesizes to 28,646 cells, 68 more than before, because the mapping of
 the surrounding logic moved.
 
@@ -181,14 +183,16 @@ the skid entry has a hold slack of -1.8 ps and the path through the
 multiplexer +25.9 ps, and in the routed top of release 1.1 the direct path
 took 2,171 hold cells on 1,713 of its 2,048 bits, while the multiplexer path
 took 12 of its own (both within the 3,451 of the score input class in
-section 10.1, which also counts the head's and the control registers'). A second direct entry would be expected to need about as
-many hold cells as it saves inverters. The input buffer is therefore kept as
+section 10.1, which also counts the head's and the control registers').
+A second direct entry would be expected to need about as many hold cells
+as it saves inverters. The input buffer is therefore kept as
 it was, and its registers still pair one to one with those of release 1.1.
 
 The change leaves the top's register count at 21,117 and removes 8,466
 synthesized cells. The counts of the synthesized top before and after the
-change are given below. The size figure is the one judged by the sign-off
-command and leaves out the 24 macros.
+change are given below, both synthesized against release 1.1's tile view
+so that only the feeder differs. The size figure is the one judged by the
+sign-off command and leaves out the 24 macros.
 
 =============================================== ============= ==========
 Figure                                          Release 1.1   Now
@@ -576,10 +580,11 @@ registers                        3,237         3,237
 The tile grows by 68 cells (0.24%) although logic was removed, because
 synthesis maps the surrounding logic differently. The same synthesis with
 the bypass restored gives 28,578 cells again. The outline of section 14
-stays, because 3,664 um2 x 1.2 / 0.68 gives 6,466 um2, which still fits the
-core of 67.284 x 96.12 um (6,467 um2). The routed utilization of 68.1% is
-expected to rise by about 0.05 points. That figure is an estimate, because
-the tile has not been laid out again.
+stays. The routed tile without the bypass has 4,405.2 um2 of cells in its
+core of 67.284 x 96.12 um, against 4,374.4 um2 in release 1.1, and the
+sign-off command reports 68.6% utilization against 68.1% (record
+top-09-area-and-hold). Synthesis accounts for 3.3 um2 of the growth and
+the layout's repair for the rest.
 
 Latency
 -------
@@ -868,12 +873,16 @@ cells at their inputs. The read data gets the lead back.
 Clock order of register stages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds rules to the tree for three classes of paths that needed
-most of release 1.1's hold cells. The tree is built as before, the rules
+Three classes of paths needed most of release 1.1's hold cells. The plan
+for them is the set of rules below. The tree is built as before, the rules
 then move clock pins between its nets, and the RAM gates are tapped last,
 so that the RAM leads of the table above are set against the registers'
 final clocks. Every rule is stated at the flops' clock pins and checked at
-SS and FF, and a path that still misses hold gets hold cells.
+SS and FF, and a path that still misses hold gets hold cells. The flow of
+release 1.2 implements the scan rule only. Trials of the other two did not
+hold after routing, because the upper trunk nets detour round the tiles
+(record top-09-area-and-hold), so the slices and the score inputs still
+take their hold from hold cells.
 
 ============================== ============================================ =====================
 Paths                          Rule                                         Hold cells, rel. 1.1
@@ -1256,7 +1265,8 @@ synthesized and final netlists, carries the testbench's RAM clock check
 when ``clk`` rises while ``ce_in`` is not 1, because a score buffer may be
 clocked only in a cycle with a read or a write (section 10.3). A rise to an
 unknown level before reset has acted is not counted. The scan shift
-simulation turns the check off, since shift opens every RAM gate. The check
+simulation and the reset X-check, whose bench drives ``scan_en`` at random,
+turn the check off, since ``scan_en`` at 1 opens every RAM gate. The check
 cannot see reset, so an edge at the first reset edge, while ``ce`` still
 holds its value from before the reset, would not be caught. ``make
 test-ram-clock`` runs the bench on a copy of the RTL whose gate is always
@@ -1333,8 +1343,9 @@ Release   Change                                   Reason
           ``a_max_apart`` (section 5.2)            bypass never fires
 ========= ======================================== ================================================
 
-Release 1.2 also changes the top's clock tree and scan order (sections 10.1
-and 10.4), for the hold cell count of release 1.1 (9,964 cells). These are
-layout changes, and the RTL stays as it is for them. The RAM clock check of
+Release 1.2 also changes the top's scan order (section 10.4) and its timing
+repair, for the hold cell count of release 1.1 (9,964 cells), and plans
+clock order rules for the tree (section 10.1). These are layout changes,
+and the RTL stays as it is for them. The RAM clock check of
 section 13.2 lives in the RAM's simulation model and the testbench, not in
 the RTL.
