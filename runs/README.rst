@@ -59,6 +59,17 @@ release-1.1        sign-off,   +13.5       0           +4.7       n/a           
                    tile
 release-1.1        sign-off,   +7.9        0           +0.2       n/a                  0      78,198
                    top
+top-09             final,      +20.4       0           +5.1       n/a                  0      33,959
+                   tile
+top-09             sign-off,   +20.8       0           +5.1       n/a                  0      33,959
+                   tile
+top-09             cts         +25.8       0           +5.2       n/a                  n/a    67,328
+top-09             route       -1.7        -6.6        +4.8       n/a                  0      75,721
+top-09             final       +1.7        0           +8.7       n/a                  0      78,923
+top-09             sign-off    -0.8        -0.8        +8.7       n/a                  0      78,923
+top-09, 027d3d6    route       +20.0       0           +1.8       n/a                  0      n/a
+top-09, 027d3d6    final       +5.6        0           +8.3       n/a                  0      77,693
+top-09, 027d3d6    sign-off    +5.1        0           +8.3       n/a                  n/a    77,693
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
@@ -86,6 +97,16 @@ commit 44adf82 (release 1.1 is commit 3358249, which adds the record
 file). Its top is byte for byte that of the top-08 rows, and its
 tile that of release 1.0. Cell counts of the top-08 rows include 9,964 hold
 cells.
+
+The top-09 rows are the main branch after release 1.1 (record
+top-09-area-and-hold): the feeder's alternating register polarity, the
+tile without its store bypass, the flow's extraction equal to sign-off's,
+scan chains reordered by clock leaf and the ECO's hold round. The plain
+top-09 rows come from one build of commit 4ab206f with both sign-off runs
+(not at release); the rows marked 027d3d6 come from a build of that commit's
+route stage and later, on the same netlist, with a sign-off run of the
+slack and electrical checks only. Flow figures from the route stage on are
+on the sign-off extraction. Cell counts include 16,997 and 15,847 hold cells.
 
 The picture ``smx_top.png`` shows the top of release 1.1 (record top-08),
 drawn from its final DEF at 1.4 um a pixel. The record views reads back the hand-off views

@@ -57,69 +57,121 @@ The RAMs then draw 44.5, 2.1 and 7.1 mW at full, idle and decode load,
 against 55.3, 52.9 and 53.2 mW in release 1.0 (typical RAM view, an
 estimate; record top-08-ram-clock-gates).
 
-The top's cell count is over the plan. About 10,500 of its synthesized
-cells are one inverter for each flop of the feeder's pipeline, because the
-kit's scan flop has only an inverted output, and 9,964 of the routed cells
-are hold cells. The top synthesizes to 53,271 cells against a locked
-ceiling of 56,000.
+The top's cell count is over the plan. In release 1.1 about 10,500 of its
+synthesized cells were one inverter for each flop of the feeder's pipeline,
+because the kit's scan flop has only an inverted output, and 9,964 of the
+routed cells were hold cells. The top synthesized to 53,271 cells against a
+locked ceiling of 56,000.
+
+## Since release 1.1
+
+The main branch holds the changes of release 1.2, which is not released.
+The feeder's distribution slices store alternate stages inverted, which
+removes 8,466 synthesized cells; the tile's unused store bypass is gone; a
+testbench check holds every score RAM to a clock edge only with an access;
+the flow extracts routed wires as sign-off does, reorders the scan chains by
+clock leaf after the tree, and ends its ECO with a hold round on that
+extraction. The figures below come from one build of commit `4ab206f`
+(tile and top to GDS in one build folder), the sign-off command without the
+release bars on both levels, and the project's own target scripts on the
+same databases (record top-09-area-and-hold).
+
+| Target | Specification | Measured at commit `4ab206f` | Run |
+|---|---|---|---|
+| Core clock at SS, tile | 847 ps | setup +20.8 ps at SS, hold +5.1 ps at FF | sign-off (slack) |
+| Core clock at SS, top | 847 ps | setup -0.8 ps at SS (1 of 54,487 endpoints, `s_data[1271]` into the skid entry), hold +8.7 ps at FF; flat with the tiles +1.7 ps and +5.1 ps | sign-off (slack), flat_timing.py |
+| Port registers from the mean clock arrival | at most 42.35 ps | top 34.9 ps; tile 9.1 ps (SS) | sign-off (clocks) |
+| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed | sign-off (size, placement) |
+| Top cells (own) | about 28,000 | 44,492 synthesized (release 1.1: 53,271), 78,899 placed (78,198) | sign-off (size, placement) |
+| Top hold cells | at most 5,000 (release 1.2 aim) | 16,997 (release 1.1: 9,964) | flow (hold_cells.rpt) |
+| Tiles' clock pins from the top's mean | within 30 ps | tile 4 +75.2 ps, tile 3 +40.0 ps, tile 7 +32.1 ps at SS (flow clock report) | flow (clock.rpt) |
+| Tile utilization | 68% | 68.6% | sign-off (placement) |
+| SLVT share | at most 35% per level | tile 20.5%, top 5.1% | vt_mix.py |
+| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% | gating_share.py |
+| Idle power / full load | at most 15% | tile 2.7%; top 5.5% standard cells | power_loads.py |
+| Decode power / full load | at most 35% | tile 14.6%; top 26.2% standard cells | power_loads.py |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.40%, VSS 0.96% | sign-off (ir) |
+| Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | scan_shift.py |
+| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7% and 90% (release 1.1's survivor 22 is caught) | sign-off (mutants) |
+
+Two later commits change the top's route stage: its global routes are
+timed with the extraction rules (`7e51b8f`), and its repair aims 10 ps above
+the period (`027d3d6`). On the same netlist the top then ends with 15,847
+hold cells and 77,693 placed cells, tile 4 at +65.0 ps from the mean, and in
+sign-off (slack and electrical only) setup +5.1 ps at SS and hold +8.3 ps at
+FF, where the build of `4ab206f` missed setup by 0.8 ps. On that layout the
+scan shift simulation passed 17 of 17 chains, flat timing gave +5.6 ps at
+SS and +5.1 ps at FF, and the final netlists of both levels were proved
+equal to the RTL. The full sign-off run and the other own target scripts
+were not repeated on it.
 
 ## Status
 
 Both levels are **signed off** in release 1.1 (commit `3358249`): in the
 release run both sign-off runs ended with SIGNOFF PASS, judged with the
 release bars (`--release`), every own target script passed, and the views
-read back with VIEWS PASS (record release-1.1). `signoff/pending` is empty.
-The clone stood beside the specification's lock folder, so the lock check
-was made; in a clone without it that check is not applicable.
+read back with VIEWS PASS (record release-1.1). The clone stood beside the
+specification's lock folder, so the lock check was made; in a clone without
+it that check is not applicable.
+
+The main branch is not signed off. At commit `4ab206f` the tile's sign-off
+run ended with SIGNOFF PASS (27 checks, without the release bars) and the
+top's with SIGNOFF FAIL: 27 checks passed, slack missed setup by 0.8 ps on
+one score input, and levels failed because the tile's own run was
+rewriting its report when the top's run began (levels alone then passed
+in a run of its own). `signoff/pending` lists the tiles' clock window,
+an own target, and the figures of
+`runs/signoff.csv` were recorded by these two runs (`--record`).
 
 The RTL is frozen. Release 1.1 changed it once after freeze, for the power
-record of release 1.0, and the specification's section on RTL freeze lists
-the change with its reason.
+record of release 1.0, and release 1.2 twice, for the synthesized cell
+report of record top-06 and the mutant report of release 1.0. The
+specification's section on RTL freeze lists the changes with their reasons.
 
-`make ci`, the test command, passed in 1,269 s in a clean clone of commit
-`44adf82` (release 1.1's design and flow) with an empty home folder.
+`make ci`, the test command, passed in a clean clone of commit `fac5387`
+with an empty home folder, in 48 minutes on a machine shared with a
+sign-off run (release 1.1's run took 1,269 s). Since release 1.1 it also
+runs the RAM clock check's bad case and the feeder's equivalence proofs,
+and the top's route and ECO stages take longer. Its final top layout came
+out byte for byte that of the `027d3d6` figures above.
 
 ## What is open
 
-- Hold at FF is thin at the top: +0.2 ps (0.16 ps) in sign-off, on a path
-  in the row statistics whose capture leaf the flow's extraction reads
-  7.8 ps faster than sign-off's. The ECO keeps 8 ps of hold in the flow to cover
-  it, which is only just enough (record top-08-ram-clock-gates).
-- The tiles' clocks reach tiles 4 and 5 62.2 and 49.1 ps after the top's
-  mean at SS, against a plan of 30 ps, below the region of the tree whose
-  trunk routed round a tile. Flat timing passes (+6.5 ps and +5.1 ps, inside
-  the tiles).
-- The tile's clock pin in the top meets its minimum period at SS by only
-  +5.7 ps.
-- The RAM clocks of `u_buf_7_0` and `u_buf_7_1` lead their registers by
-  12.5 ps at SS and 9.4 ps at FF, under the plan's 20 and 10 ps; hold cells
-  make up the RAMs' hold.
-- One new mutant survives in release 1.1: `clock_en` stuck at 1 in
-  `u_buf_0_0`, which keeps that RAM clocked and changes nothing at the
-  ports. The testbench is locked, so it is listed, not tested. With it,
-  the survivors are tile 0, 4 and 30 and top 0, 9, 22, 105 and 109; none changes what the
-  specified ports can show (records release-1.0 and
-  top-08-ram-clock-gates).
+- Top hold cells: 16,997 at commit `4ab206f`, against an aim of 5,000 and
+  release 1.1's 9,964. The feeder's 8,466 fewer synthesized cells are spent
+  again on hold cells, so the placed count (78,923) does not fall. The
+  distribution slices lost the inverter that delayed each slice-to-slice
+  path, and the route stage's hold repair pads the score inputs for clock
+  skew that the clock tree stage's estimate did not show (record
+  top-09-area-and-hold).
+- The tiles' clocks: tile 4 is clocked 75.2 ps after the top's mean at SS,
+  against a plan of 30 ps. The trunk nets above tiles 3, 4 and 7 detour round
+  the tiles, because no horizontal layer crosses a tile; a planned trunk with
+  branch points in the channels is derived in the record and not built.
+- At commit `4ab206f` the top missed setup in sign-off by 0.8 ps on one
+  score input (`s_data[1271]` into the skid entry, slow through its hold
+  cells). The route stage of commit `027d3d6` gives +5.1 ps on the same
+  netlist, judged by the slack and electrical checks only; the full sign-off
+  run was not repeated on that layout.
+- The tile's utilization is 68.6% against the plan's 68%, up from 68.1%
+  with the layout's repair.
 - The capture of a scan test with the RAM gates is not simulated; the scan
   shift simulation runs every chain with the gates open.
 - The static IR drop takes each RAM at 2 mW, as the requirements set it;
   the view's clock energy gives 3.2 mW to a RAM selected in every cycle.
-- The top's own cells are 53,271 synthesized against a plan of 28,000 and a
-  locked ceiling of 56,000. The tile is 28,578 against 36,000.
 - The locked cell ceilings (72,000 for the tile and 56,000 for the top) are
   twice the requirements' figures of about 36,000 and 28,000. The sign-off
-  runs judge the locked figures; the targets table gives the requirements'.
-- The tile's store bypass of the running maximum never fires at LANES = 8
-  (top mutant 0), so it is logic that the function does not use. Its
-  removal is an RTL change and needs a new layout.
+  runs judge the locked figures; the targets tables give the requirements'.
 - The sign-off command's rtl check, the RTL against the synthesized
-  netlist, is not a full proof (341 of the tile's 9,866 compare points and
-  83 of 73,179 of the top's rest on 20,000 random cycles). Its equiv check proved the
-  final netlists equal to the synthesized ones, with scan_en at 0, and
-  `make ci` runs the project's own equivalence proof of both final
-  netlists against the RTL.
-- The drc check reads sampled windows at release too; the router reports
-  no violation over the whole layout.
+  netlist, is not a full proof (in release 1.1, 341 of the tile's 9,866
+  compare points and 83 of 73,179 of the top's rested on 20,000 random
+  cycles). Its equiv check proves the final netlists equal to the
+  synthesized ones, with scan_en at 0, and `make ci` runs the project's own
+  equivalence proof of both final netlists against the RTL. The feeder's
+  proof against release 1.1 pairs registers feeder by feeder; the top-level
+  proof against release 1.1's RTL did not finish.
+- The drc check reads sampled windows; the router reports no violation over
+  the whole layout.
 - The timing analysis has no crosstalk; the 5% derates stand in for it
   (design review, row C9).
 
