@@ -119,8 +119,9 @@ run ended with SIGNOFF PASS (27 checks, without the release bars) and the
 top's with SIGNOFF FAIL: 27 checks passed, slack missed setup by 0.8 ps on
 one score input, and levels failed because the tile's own run was
 rewriting its report when the top's run began (levels alone then passed
-in a run of its own). `signoff/pending` lists the tiles' clock window,
-an own target, and the figures of
+in a run of its own). `signoff/pending` lists two own items, the tiles'
+clock window and the top's cell count against the requirements, and the
+figures of
 `runs/signoff.csv` were recorded by these two runs (`--record`).
 
 The RTL is frozen. Release 1.1 changed it once after freeze, for the power
