@@ -119,9 +119,10 @@ endef
 
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl $(LAYOUT_HOOKS)/*.tcl))
 
-# Scripts and hooks that only the ECO stage reads
-tile.eco.inputs := $(sort $(wildcard flow/eco/*.tcl $(LAYOUT_HOOKS)/eco/*.tcl))
-top.eco.inputs  := $(tile.eco.inputs)
+# Scripts and hooks that only the ECO stage reads: the tile's repair uses
+# the common ECO scripts and the repair hook, the top's all of them.
+tile.eco.inputs := $(sort $(wildcard flow/eco/*.tcl) $(LAYOUT_HOOKS)/eco/repair.tcl)
+top.eco.inputs  := $(sort $(wildcard flow/eco/*.tcl $(LAYOUT_HOOKS)/eco/*.tcl))
 
 # ----------------------------------------------------------------------------
 # Synthesis

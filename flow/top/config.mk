@@ -127,7 +127,7 @@ top.eco.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER 
                     CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_CELLS SCAN_CHAINS CLOCK_TREE_BUILT \
                     TIMING_CORNERS ECO_SKEW_LIMIT ECO_SKEW_AIM ECO_SKEW_REACH ECO_SKEW_TRIES ECO_CLOCK_SLEW \
                     ECO_SKEW_BUFFERS ECO_SKEW_ROUNDS ECO_SKEW_HELD_PORTS ECO_SKEW_ABOVE_GATES \
-                    HOLD_DONT_USE ECO_HOLD_ROUNDS
+                    HOLD_DONT_USE ECO_HOLD_ROUNDS ECO_HOLD_STRIP
 
 top.ECO_SKEW_LIMIT      := 5
 top.ECO_SKEW_AIM        := 3.5
@@ -155,8 +155,12 @@ top.eco.HOLD_SLACK_MARGIN  := 8
 top.eco.SETUP_SLACK_MARGIN := 10
 
 # Hold rounds on the sign-off extraction after the repair, each with its
-# placement, routing and extraction.
-top.ECO_HOLD_ROUNDS        := 2
+# placement, routing and extraction. With ECO_HOLD_STRIP the hold cells of
+# the earlier stages are taken out ahead of them (flow/top/hold_recovery.tcl),
+# so the first round sizes every chain anew; a third round is left for the
+# few ends that a round may leave short of the margin.
+top.ECO_HOLD_ROUNDS        := 3
+top.ECO_HOLD_STRIP         := 1
 
 # ----------------------------------------------------------------------------
 # Hand-off and timing by mode

@@ -12,6 +12,7 @@ source flow/top/hold_cells.tcl
 source flow/eco/port_skew.tcl
 source flow/eco/layout.tcl
 source flow/eco/record.tcl
+source flow/top/hold_recovery.tcl
 
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -79,6 +80,28 @@ if {$repaired} {
 # wires up to 8 ps early at FF, so hold is repaired once more on the
 # extraction that sign-off uses, and the new cells are placed and routed.
 read_extracted $stage_dir $design
+
+# The hold cells of the earlier stages are taken out first
+# (flow/top/hold_recovery.tcl), and the rounds below size them anew for the
+# routed clock.
+if {$::env(ECO_HOLD_STRIP)} {
+  if {!$changed} {
+    remove_fillers
+    set changed 1
+  }
+  report_hold_cells $stage_dir/hold_cells_before_strip.rpt
+  global_route -start_incremental
+  set nets [strip_hold_cells $stage_dir/hold_strip.rpt]
+  global_route -end_incremental
+  unroute {} $nets
+  mend_routes $stage_dir
+  read_extracted $stage_dir $design
+  set channel [open $stage_dir/hold_strip.rpt a]
+  puts $channel [format "after the strip: setup at SS %+.1f ps, hold at FF %+.1f ps" \
+    [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+  close $channel
+}
+
 set hold_rounds {}
 for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   set hold_before [worst_slack -min -scene ff]
