@@ -910,6 +910,16 @@ tree nets give about 0.64 of the SS lead, so a lead of 28 ps at SS is about
 290 ps) which a minimum input delay of 0 otherwise leaves to hold cells. The
 lead stays inside the port register limit of 42.35 ps at both corners.
 
+Hold cells are sized once, on the routed top. The clock tree and route
+stages repair hold on estimated wires and global routes, whose clock
+arrivals the routed tree does not keep, and the ECO moves port registers'
+clocks after them. The ECO therefore takes every hold cell of the earlier
+stages out and repairs hold again on the extraction that sign-off uses,
+padding only the ends that miss the margin of 8 ps at FF. The margin and
+the hold uncertainty of 8 ps are unchanged. On release 1.2's netlist
+this took the top from 15,847 hold cells to 6,414, with the setup margin at
+SS going from +5.6 to +22.9 ps in the flow (record top-10-hold-sizing).
+
 The tile clock pins are tapped from the tree net that brings each pin plus
 its view's latency closest to the top's mean. A trunk cannot cross a tile
 from east to west, because the tiles block M2 to M6 and the top's next
