@@ -53,7 +53,7 @@ scan inputs (SI)                    2,643         902
 distribution stages (D)             4,869         1,558
 row statistics                      n/a           285
 relayout                            n/a           130
-other                               n/a           62
+RAM inputs and other                n/a           62
 hold cells, total                   15,847        6,414
 placed cells, own                   77,669        68,236
 setup at SS, flow                   +20.0 ps      +22.9 ps

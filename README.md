@@ -9,7 +9,7 @@ online softmax, and delivers the E4M3 block in A-operand register layout on a
 sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 (847 ps) at SS, 0.63 V, 100 C.
 
-![Routed top level of release 1.1 (record release-1.1)](runs/smx_top.png)
+![Routed top level of commit d09bece, the release 1.2 candidate (record release-1.2)](runs/smx_top.png)
 
 ## Releases
 
@@ -67,43 +67,41 @@ locked ceiling of 56,000.
 
 The main branch holds the changes of release 1.2, which is not released.
 The feeder's distribution slices store alternate stages inverted, which
-removes 8,466 synthesized cells; the tile's unused store bypass is gone; a
-testbench check holds every score RAM to a clock edge only with an access;
-the flow extracts routed wires as sign-off does, reorders the scan chains by
-clock leaf after the tree, and ends its ECO with a hold round on that
-extraction. The figures below come from one build of commit `4ab206f`
-(tile and top to GDS in one build folder), the sign-off command without the
-release bars on both levels, and the project's own target scripts on the
-same databases (record top-09-area-and-hold).
+removes 8,466 synthesized cells. The tile's unused store bypass is gone, and
+a testbench check holds every score RAM to a clock edge only with an access.
+The flow extracts routed wires as sign-off does, reorders the scan chains by
+clock leaf after the tree, and sizes the top's hold cells once, on the
+routed and extracted layout (records top-09-area-and-hold and
+top-10-hold-sizing).
 
-| Target | Specification | Measured at commit `4ab206f` | Run |
+The figures below come from the release run of commit `d09bece` (record
+release-1.2): both levels built to GDS in a clean clone from an empty build
+folder, the sign-off command with the release bars on the tile and then on
+the top, the project's own target scripts and the views, all on the same
+databases. The tile passed. The top failed only its record check, on a
+power figure recorded without the tiles' power (section 4 of that record).
+
+| Target | Specification | Measured at commit `d09bece` (release 1.1) | Run |
 |---|---|---|---|
-| Core clock at SS, tile | 847 ps | setup +20.8 ps at SS, hold +5.1 ps at FF | sign-off (slack) |
-| Core clock at SS, top | 847 ps | setup -0.8 ps at SS (1 of 54,487 endpoints, `s_data[1271]` into the skid entry), hold +8.7 ps at FF; flat with the tiles +1.7 ps and +5.1 ps | sign-off (slack), flat_timing.py |
-| Port registers from the mean clock arrival | at most 42.35 ps | top 34.9 ps; tile 9.1 ps (SS) | sign-off (clocks) |
-| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed | sign-off (size, placement) |
-| Top cells (own) | about 28,000 | 44,492 synthesized (release 1.1: 53,271), 78,899 placed (78,198) | sign-off (size, placement) |
-| Top hold cells | at most 5,000 (release 1.2 aim) | 16,997 (release 1.1: 9,964) | flow (hold_cells.rpt) |
-| Tiles' clock pins from the top's mean | within 30 ps | tile 4 +75.2 ps, tile 3 +40.0 ps, tile 7 +32.1 ps at SS (flow clock report) | flow (clock.rpt) |
-| Tile utilization | 68% | 68.6% | sign-off (placement) |
-| SLVT share | at most 35% per level | tile 20.5%, top 5.1% | vt_mix.py |
+| Core clock at SS, tile | 847 ps | setup +20.8 ps at SS, hold +5.1 ps at FF (+13.5, +4.7) | release-1.2 (slack) |
+| Core clock at SS, top | 847 ps | setup +23.6 ps at SS, hold +8.0 ps at FF (+7.9, +0.16); flat with the tiles +20.4 ps and +5.1 ps | release-1.2 (slack, flat_timing.py) |
+| Port registers from the mean clock arrival | at most 42.35 ps | top 33.4 ps (SS), 30.6 ps (TT), 29.8 ps (FF); tile 9.1 ps (SS) | release-1.2 (clocks) |
+| Tile clock pin, minimum period at SS | 847 ps | +19.6 ps (+5.7) | release-1.2 (slack) |
+| Tiles' clock pins from the top's mean | within 30 ps | tile 4 +65.2 ps, tile 3 +34.2 ps, tile 6 +31.5 ps at SS (tile 4 +78.5 ps) | flow (clock.rpt) |
+| Top hold cells | at most 5,000 (release 1.2 aim) | 6,414 (9,964) | flow (hold_cells.rpt) |
+| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed | release-1.2 (size, cell_classes.py) |
+| Top cells (own) | about 28,000 | 44,492 synthesized (53,271), 68,236 placed (78,198) | release-1.2 (size, cell_classes.py) |
+| All levels, placed cells | | 339,908 (345,854) | cell_classes.py |
+| Tile utilization | 68% | 68.6% | release-1.2 (placement) |
+| Channels between macros | at most 12 um | at most 11.93 um | check_floorplan.py |
+| SLVT share | at most 35% per level | tile 20.5%, top 5.8% | vt_mix.py |
 | Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% | gating_share.py |
-| Idle power / full load | at most 15% | tile 2.7%; top 5.5% standard cells | power_loads.py |
-| Decode power / full load | at most 35% | tile 14.6%; top 26.2% standard cells | power_loads.py |
-| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.40%, VSS 0.96% | sign-off (ir) |
+| Idle power / full load | at most 15% | 5.5% standard cells; 5.4% with the RAMs (estimate) | power_loads.py |
+| Decode power / full load | at most 35% | 25.8% standard cells; 24.0% with the RAMs (estimate) | power_loads.py |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.43%, VSS 1.18% | release-1.2 (ir) |
+| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.2 (routing, drc) |
 | Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | scan_shift.py |
-| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7% and 90% (release 1.1's survivor 22 is caught) | sign-off (mutants) |
-
-Two later commits change the top's route stage: its global routes are
-timed with the extraction rules (`7e51b8f`), and its repair aims 10 ps above
-the period (`027d3d6`). On the same netlist the top then ends with 15,847
-hold cells and 77,693 placed cells, tile 4 at +65.0 ps from the mean, and in
-sign-off (slack and electrical only) setup +5.1 ps at SS and hold +8.3 ps at
-FF, where the build of `4ab206f` missed setup by 0.8 ps. On that layout the
-scan shift simulation passed 17 of 17 chains, flat timing gave +5.6 ps at
-SS and +5.1 ps at FF, and the final netlists of both levels were proved
-equal to the RTL. The full sign-off run and the other own target scripts
-were not repeated on it.
+| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7% and 90% | release-1.2 (mutants) |
 
 ## Status
 
@@ -114,15 +112,16 @@ read back with VIEWS PASS (record release-1.1). The clone stood beside the
 specification's lock folder, so the lock check was made; in a clone without
 it that check is not applicable.
 
-The main branch is not signed off. At commit `4ab206f` the tile's sign-off
-run ended with SIGNOFF PASS (27 checks, without the release bars) and the
-top's with SIGNOFF FAIL: 27 checks passed, slack missed setup by 0.8 ps on
-one score input, and levels failed because the tile's own run was
-rewriting its report when the top's run began (levels alone then passed
-in a run of its own). `signoff/pending` lists two own items, the tiles'
-clock window and the top's cell count against the requirements, and the
-figures of
-`runs/signoff.csv` were recorded by these two runs (`--record`).
+The main branch is not signed off. In the release run of commit `d09bece`
+the tile's sign-off run ended with SIGNOFF PASS with the release bars (28
+checks), and the top's with SIGNOFF FAIL: 29 checks passed and the record
+check failed on `power_mw` (261.94 mW measured, 136.67 mW recorded). The
+recorded figure came from a run of the power check made before the tile's
+report existed, which then counts no tile power. Every own target script
+passed and the views read back with VIEWS PASS. The figure must be
+recorded again and the release run repeated. `signoff/pending` lists three
+own items: the tiles' clock window, the top's hold cells against the aim of
+5,000, and the top's cell count against the requirements.
 
 The RTL is frozen. Release 1.1 changed it once after freeze, for the power
 record of release 1.0, and release 1.2 twice, for the synthesized cell
@@ -131,29 +130,27 @@ specification's section on RTL freeze lists the changes with their reasons.
 
 `make ci`, the test command, passed in a clean clone of commit `fac5387`
 with an empty home folder, in 48 minutes on a machine shared with a
-sign-off run (release 1.1's run took 1,269 s). Since release 1.1 it also
-runs the RAM clock check's bad case and the feeder's equivalence proofs,
-and the top's route and ECO stages take longer. Its final top layout came
-out byte for byte that of the `027d3d6` figures above.
+sign-off run. It was not timed on a later commit.
 
 ## What is open
 
-- Top hold cells: 16,997 at commit `4ab206f`, against an aim of 5,000 and
-  release 1.1's 9,964. The feeder's 8,466 fewer synthesized cells are spent
-  again on hold cells, so the placed count (78,923) does not fall. The
-  distribution slices lost the inverter that delayed each slice-to-slice
-  path, and the route stage's hold repair pads the score inputs for clock
-  skew that the clock tree stage's estimate did not show (record
-  top-09-area-and-hold).
-- The tiles' clocks: tile 4 is clocked 75.2 ps after the top's mean at SS,
-  against a plan of 30 ps. The trunk nets above tiles 3, 4 and 7 detour round
-  the tiles, because no horizontal layer crosses a tile; a planned trunk with
-  branch points in the channels is derived in the record and not built.
-- At commit `4ab206f` the top missed setup in sign-off by 0.8 ps on one
-  score input (`s_data[1271]` into the skid entry, slow through its hold
-  cells). The route stage of commit `027d3d6` gives +5.1 ps on the same
-  netlist, judged by the slack and electrical checks only; the full sign-off
-  run was not repeated on that layout.
+- Release 1.2 has no verdict at the top. The record file's power figure of
+  the top is wrong (see Status), and the release run must be repeated.
+- Top hold cells: 6,414 against an aim of 5,000 (release 1.1: 9,964). Of
+  them 3,477 pad score inputs whose registers are clocked through the upper
+  trunks that detour round the tiles (record top-10-hold-sizing).
+- The tiles' clocks: tile 4 is clocked 65.2 ps after the top's mean at SS,
+  tile 3 34.2 ps and tile 6 31.5 ps, against a plan of 30 ps. The trunk nets
+  above tiles 3, 4 and 7 detour round the tiles, because no horizontal
+  layer crosses a tile. A planned trunk with branch points in the channels
+  is derived in record top-09-area-and-hold and not built; a move of tile
+  4's leaf onto another trunk gave slews of 60 to 360 ps (record
+  top-10-hold-sizing).
+- Figures worse than release 1.1, within their limits: port registers at
+  the top 33.4 ps (29.2 ps), static IR drop on VDD 1.43% (1.08%), SLVT share
+  at the top 5.8% (3.9%) and the top's idle power ratio 0.055 (0.054). The
+  causes of the IR drop and the idle power are not traced (record
+  release-1.2).
 - The tile's utilization is 68.6% against the plan's 68%, up from 68.1%
   with the layout's repair.
 - The capture of a scan test with the RAM gates is not simulated; the scan
