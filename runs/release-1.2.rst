@@ -119,9 +119,11 @@ the check measured 261.94 mW. A run of the power check alone on release
 ``4ab206f`` (138.46 mW) came from a run in which the tile's own run was
 rewriting its report, and is wrong in the same way.
 
-The power figure is recorded again from the release databases with the
-tile's report in place, and the release run must be repeated for a
-verdict on release 1.2.
+A run of the power check alone with ``--record`` on the release databases,
+with the tile's report in place, then measured 261.94 mW ("each smx_tile
+counts with the 15.66 mW of its own run") and wrote it to
+``runs/signoff.csv``. The release run must be repeated for a verdict on
+release 1.2.
 
 Against release 1.1
 ===================

@@ -21,7 +21,7 @@ smx_top,exceptions,9
 smx_top,hold_slack_ns,0.008035
 smx_top,max_delays_ns,0.847
 smx_top,period_ns,0.847
-smx_top,power_mw,136.674
+smx_top,power_mw,261.94
 smx_top,setup_slack_ns,0.023596
 smx_top,synth_cells,44492
 smx_top,timed_endpoints,110265

@@ -118,8 +118,9 @@ checks), and the top's with SIGNOFF FAIL: 29 checks passed and the record
 check failed on `power_mw` (261.94 mW measured, 136.67 mW recorded). The
 recorded figure came from a run of the power check made before the tile's
 report existed, which then counts no tile power. Every own target script
-passed and the views read back with VIEWS PASS. The figure must be
-recorded again and the release run repeated. `signoff/pending` lists three
+passed and the views read back with VIEWS PASS. The figure is now
+recorded from the release databases (261.94 mW), and the release run must
+be repeated. `signoff/pending` lists three
 own items: the tiles' clock window, the top's hold cells against the aim of
 5,000, and the top's cell count against the requirements.
 
@@ -135,7 +136,8 @@ sign-off run. It was not timed on a later commit.
 ## What is open
 
 - Release 1.2 has no verdict at the top. The record file's power figure of
-  the top is wrong (see Status), and the release run must be repeated.
+  the top was wrong (see Status). It is recorded again, and the release run
+  must be repeated.
 - Top hold cells: 6,414 against an aim of 5,000 (release 1.1: 9,964). Of
   them 3,477 pad score inputs whose registers are clocked through the upper
   trunks that detour round the tiles (record top-10-hold-sizing).
