@@ -70,6 +70,11 @@ top-09             sign-off    -0.8        -0.8        +8.7       n/a           
 top-09, 027d3d6    route       +20.0       0           +1.8       n/a                  0      n/a
 top-09, 027d3d6    final       +5.6        0           +8.3       n/a                  0      77,693
 top-09, 027d3d6    sign-off    +5.1        0           +8.3       n/a                  n/a    77,693
+top-10             eco         +22.9       0           +8.0       n/a                  0      68,260
+release-1.2        sign-off,   +20.8       0           +5.1       n/a                  0      33,959
+                   tile
+release-1.2        sign-off,   +23.6       0           +8.0       n/a                  0      68,236
+                   top
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
