@@ -304,6 +304,31 @@ picture-top: $(BUILD)/smx_top/final/smx_top.png
 .PHONY: picture-top
 
 # ----------------------------------------------------------------------------
+# Traces of the top's Vt mix and clock power
+# ----------------------------------------------------------------------------
+# SLVT cells of a stage by the modules that their fan-out reaches, and the
+# clock cells' power at idle load by class (record release-1.2).
+$(BUILD)/smx_top/trace/vt_cones_%/cones.rpt: $(BUILD)/smx_top/%/smx_top.odb flow/top/vt_cones.tcl
+	@mkdir -p $(@D)
+	INPUT=$< REPORT=$@ THREADS=$(THREADS) $(call layout_run,flow/top/vt_cones.tcl,$(@D)) > /dev/null
+	cat $@
+
+vt-cones-top: $(foreach stage,place cts final,$(BUILD)/smx_top/trace/vt_cones_$(stage)/cones.rpt)
+
+CLOCK_POWER_WORK := $(BUILD)/smx_top/trace/clock_power_idle
+
+clock-power-top: power-loads-top flow/power/clock_power_top.tcl scripts/clock_power_classes.py
+	@mkdir -p $(CLOCK_POWER_WORK)
+	env POWER_DB=$(POWER_TOP_WORK)/layout/smx_top.odb POWER_SPEF=$(POWER_TOP_WORK)/layout/smx_top.spef \
+	  POWER_LIBS='$(LIBS_TT) $(POWER_TOP_WORK)/layout/fakeram7_64x256.lib $(POWER_TOP_WORK)/layout/smx_tile_tt.lib' \
+	  POWER_SDC=constraints/smx_top.sdc POWER_VCD=$(POWER_TOP_WORK)/idle/idle.vcd POWER_SCOPE=smx_power_tb/bench/dut \
+	  FLOW_HOOKS=$(LAYOUT_HOOKS)/power \
+	  $(call layout_run,flow/power/clock_power_top.tcl,$(CLOCK_POWER_WORK)) > /dev/null
+	python3 scripts/clock_power_classes.py $(CLOCK_POWER_WORK)/run.log
+
+.PHONY: vt-cones-top clock-power-top
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 help:
