@@ -113,6 +113,14 @@ route stage and later, on the same netlist, with a sign-off run of the
 slack and electrical checks only. Flow figures from the route stage on are
 on the sign-off extraction. Cell counts include 16,997 and 15,847 hold cells.
 
-The picture ``smx_top.png`` shows the top of release 1.1 (record top-08),
-drawn from its final DEF at 1.4 um a pixel. The record views reads back the hand-off views
+The top-10 row is the top of commit 53d3fad, whose ECO stage strips the
+earlier stages' hold cells and sizes them once on the sign-off extraction
+(record top-10-hold-sizing). The release-1.2 rows are the sign-off runs of
+release 1.2, made with the release bars in a clean clone of commit
+278167e from an empty build folder. Their layouts are byte for byte those
+of the earlier release run of commit d09bece, built from commit 53d3fad,
+whose top failed only its record check (record release-1.2).
+
+The picture ``smx_top.png`` shows the top of release 1.2 (record
+release-1.2), drawn from its final DEF at 1.4 um a pixel. The record views reads back the hand-off views
 built from the final databases of records top-06 and top-07.

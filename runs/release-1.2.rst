@@ -1,40 +1,34 @@
-=====================
-Release 1.2 candidate
-=====================
+===========
+Release 1.2
+===========
 
 .. sectnum::
 
 Release 1.2 stores alternate feeder stages inverted, removes the tile's
 unused store bypass, checks the score buffers' clock gates in every bench
 run and sizes the top's hold cells once on the routed layout (records
-top-09-area-and-hold and top-10-hold-sizing). This record gives the release
-run of commit ``d09bece``. The tile passed with the release bars. The top
-failed one check, record, on a power figure that had been recorded wrongly
-(section 4), and passed every other. Release 1.2 is therefore not released.
+top-09-area-and-hold and top-10-hold-sizing). Release 1.2 is commit
+``278167e``. Both levels ended with SIGNOFF PASS with the release bars in
+its release run, every own target script passed, and the views read back
+with VIEWS PASS. An earlier release run of commit ``d09bece`` failed the
+top's record check on a power figure that had been recorded wrongly
+(section 4).
 
 Run
 ===
 
-A clean clone of commit ``53d3fad`` stood beside the lock folder, with an
-empty build folder. ``make -j2 gds-tile gds-top abstract-tile`` built both
-levels to GDS from 09:55 to 10:50. The top's figures were then recorded
-with ``--record`` in a run of their own (section 4), the clone was moved to
-commit ``d09bece``, which changes only ``runs/signoff.csv``,
-``signoff/pending`` and a run record, and the same build folder ran::
+A clean clone of commit ``278167e`` stood beside the lock folder, with an
+empty build folder on a new machine. One make built both levels to GDS and
+ran both sign-off runs, the own target scripts and the views::
 
   make -j2 signoff views check-views SIGNOFF_FLAGS=--release SIGNOFF_JOBS=7
 
-from 12:34 to 15:16, with exit status 2 from the top's sign-off run. Make
-rebuilt no stage. Every layout stage runs on 8 threads and repeats exactly
-at that count.
-
-While the top's sign-off run went on, a make of the picture in another
-build folder, which held links to the release folder's tile LEF and top
-DEF, rewrote both files in place at 12:43 and 13:22. The contents are byte
-for byte the same: the same stages, run again in that folder, wrote a LEF
-and a DEF with the hashes below, and its final database has the release
-folder's hash (``fffb8ea7fe0839c8``). The top's sign-off run had read the
-DEF for placement before 13:02. The files of the run:
+It ran from 17:34 to 19:04 and ended with exit status 0. The tile's
+sign-off run went beside the top's layout stages. Every layout stage runs
+on 8 threads and repeats exactly at that count. The files of the run have
+the same hashes as those of the run of commit ``d09bece``, which was built
+on another machine from commit ``53d3fad``. Its layouts, and every figure
+of sections 5 and 6, are therefore those of that run. The files:
 
 ========================  ==================
 File                      sha256, first 16
@@ -44,41 +38,47 @@ File                      sha256, first 16
 ``smx_tile.lef``          f16bf452fd86863f
 ``smx_top.def``           8eb143a2df9b4447
 ``smx_top.gds``           5265eee07cf8ab9c
+``smx_top.odb`` (final)   fffb8ea7fe0839c8
 ========================  ==================
 
 Verdicts
 ========
 
 Both runs used the sign-off command's version 1.6d with the release bars.
-The tile, 28 checks passed and 6 not applicable, in 23 minutes::
+The tile passed 28 checks, with 6 not applicable, in 11 minutes::
 
-  PASS  placement    4 of 4 items passed, 26 s
-  PASS  slack        30 of 30 items passed, 164 s
-  PASS  routing      6 of 6 items passed, 464 s
-  PASS  bench        14 of 14 items passed, 864 s
-  PASS  mutants      2 of 2 items passed, 1336 s
+  PASS  placement    4 of 4 items passed, 11 s
+  PASS  slack        30 of 30 items passed, 80 s
+  PASS  routing      6 of 6 items passed, 259 s
+  PASS  bench        14 of 14 items passed, 558 s
+  PASS  mutants      2 of 2 items passed, 651 s
   PASS  record       15 of 15 items passed, 0 s
+  figures: ... cell_area_um2=4405.2 wire_length_um=1.1518e+05 power_mw=15.658
+           period_ns=0.847 setup_slack_ns=0.020798 hold_slack_ns=0.005104
   SIGNOFF PASS smx_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top, 29 checks passed, 1 failed and 4 not applicable, in 139 minutes
-(12:57 to 15:16)::
+The top passed 30 checks, with 4 not applicable, in 63 minutes::
 
-  PASS  slack        36 of 36 items passed, 1142 s
-  PASS  power        4 of 4 items passed, 1231 s
-  PASS  ir           2 of 2 items passed, 2617 s
-  PASS  routing      6 of 6 items passed, 5220 s
-  PASS  clocks       16 of 16 items passed, 6093 s
-  PASS  mutants      2 of 2 items passed, 6368 s
-  PASS  drc          3 of 3 items passed, 8320 s
+  PASS  slack        36 of 36 items passed, 437 s
+  PASS  power        4 of 4 items passed, 629 s
+  PASS  ir           2 of 2 items passed, 1174 s
+  PASS  routing      6 of 6 items passed, 2428 s
+  PASS  clocks       16 of 16 items passed, 2624 s
+  PASS  mutants      2 of 2 items passed, 2914 s
+  PASS  drc          3 of 3 items passed, 3756 s
   PASS  levels       1 of 1 items passed, 0 s
   PASS  goals        2 of 2 items passed, 0 s
-  FAIL  record       15 of 16 items passed, 0 s
-          fail power_mw: 261.94, recorded as 136.67 (within 2.73)
-  SIGNOFF FAIL smx_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+  PASS  record       16 of 16 items passed, 0 s
+  figures: synth_cells=44492 cell_area_um2=12516 wire_length_um=1.6317e+06
+           power_mw=261.94 period_ns=0.847 setup_slack_ns=0.023596
+           hold_slack_ns=0.008035
+  SIGNOFF PASS smx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The other passed checks of the top are lock, size, structure, design,
 placement, crossings, grid, coverage, equiv, bench, parasitics, macros,
 electrical, corners, gatesim, rtl, lvs, exceptions, constrained and sdc.
+The clone stood beside the lock folder, so the lock check compared the
+limits with the locked copies.
 
 Own targets
 ===========
@@ -92,14 +92,14 @@ databases, and every one passed. Their summary lines::
   PASS  channels               widest 11.93 um (u_tile_5 to u_tile_7), limit 12.0
   FLOORPLAN PASS
   scan_shift top: 5914 cycles at 100 MHz, PASS
-  power_loads top: PASS
   FLAT TIMING PASS
+  power_loads top: PASS
+  VIEWS PASS
   XCHECK PASS
   smx_tile         3237     3224   99.60%     484   >= 92%  pass
   smx_top         21117    20963   99.27%    3128   >= 92%  pass
   smx_tile        33959     6951  20.47%    15848  46.67%    11160  32.86%  <= 35%  pass
   smx_top         68236     3962   5.81%    29274  42.90%    35000  51.29%  <= 35%  pass
-  VIEWS PASS
 
 The scan shift simulation ran 4 of 4 chains of the tile and 17 of 17 of the
 top, each through its inverted stages. Flat timing read setup +20.4 ps at
@@ -108,28 +108,33 @@ SS and hold +5.1 ps at FF, both inside the tiles.
 Record file
 ===========
 
-The top's figures were recorded from the same databases at 12:19 with
-``--only placement,slack,power --record``, before the tile's sign-off run
-of the release had written its report. The power check counts a tile's
+``runs/signoff.csv`` holds the figures of separate ``--record`` runs on
+these layouts. The top's first recorded power figure was wrong. It was
+recorded with ``--only placement,slack,power --record`` before the tile's
+sign-off run had written its report, and the power check counts a tile's
 power only from that report, so the run gave the tiles no power and
-recorded 136.67 mW. In the release run the tile's report was present and
-the check measured 261.94 mW. A run of the power check alone on release
-1.1's layout, rebuilt byte for byte from commit ``3358249``, also gave
-136.7 mW without a tile report. The top's power figure of commit
-``4ab206f`` (138.46 mW) came from a run in which the tile's own run was
-rewriting its report, and is wrong in the same way.
+recorded 136.67 mW. The release run of commit ``d09bece`` then measured
+261.94 mW with the tile's report present, and its record check failed::
 
-A run of the power check alone with ``--record`` on the release databases,
-with the tile's report in place, then measured 261.94 mW ("each smx_tile
-counts with the 15.66 mW of its own run") and wrote it to
-``runs/signoff.csv``. The release run must be repeated for a verdict on
-release 1.2.
+  FAIL  record       15 of 16 items passed, 0 s
+          fail power_mw: 261.94, recorded as 136.67 (within 2.73)
+  SIGNOFF FAIL smx_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check of that run passed, as did every own target script. A
+run of the power check alone with ``--record`` on the same databases, with
+the tile's report in place, measured 261.94 mW ("each smx_tile counts with
+the 15.66 mW of its own run") and wrote it to the record file (commit
+``c0d1d82``). A run of the power check alone on release 1.1's layout,
+rebuilt byte for byte from commit ``3358249``, also gave 136.7 mW without a
+tile report. The top's power figure of commit ``4ab206f`` (138.46 mW) came
+from a run in which the tile's own run was rewriting its report, and is
+wrong in the same way.
 
 Against release 1.1
 ===================
 
 The next table compares release 1.1's layouts, rebuilt from commit
-``3358249`` with the same DEF hashes as its release record, with this run's.
+``3358249`` with the same DEF hashes as its release record, with those of release 1.2.
 Cells are counted by ``scripts/cell_classes.py`` on the final DEFs, tap,
 filler and decap cells aside, and the tile's count is multiplied by eight
 for all levels.
@@ -213,31 +218,93 @@ another mean. Both releases miss the plan's 30 ps.
 Figures that got worse
 ======================
 
-- Port registers at the top: 33.4 ps at SS against 29.2 ps, within the
-  limit of 42.35 ps. The worst register is ``u_relayout.a_data[44]``,
-  clocked late at 485.9 ps against a mean of 452.5 ps. The ECO's port
-  clock delays set the score input registers early of the mean, which
-  lowers the mean.
-- Static IR drop on VDD at the top: 1.43% against 1.08%, within 1.7%. The
-  worst point is ``clkbuf_leaf_58_core_clk`` at (359.2, 70.5) um. It was
-  1.40% at commit ``4ab206f`` already. The cause was not traced.
-- Idle power of the top's cells: 7.44 mW against 7.03 mW, all of it in the
-  clock network (7.11 against 6.70 mW), so idle/full rose from 0.054 to
-  0.055. The cause was not traced.
-- SLVT share at the top: 3,962 SLVT cells against 3,065. The difference
-  arises before routing: the placement and clock tree stages of release
-  1.2 hold 7,061 and 3,305 SLVT cells against 4,141 and 2,431, and the route
-  stage adds about 650 in both. The paths were not traced.
-- The tile's placed cells (33,959 against 33,457) and cell area: the tile's
-  synthesis maps the logic round the removed bypass differently, and its
-  layout repair adds the rest (specification, section on the tile's
-  maximum store).
+Four figures are worse than in release 1.1, each within its limit. The
+SLVT cells and the clock power were traced on both releases' databases
+with ``make vt-cones-top`` and ``make clock-power-top`` (release 1.1's
+from its rebuild, with the same scripts).
+
+Port registers at the top: 33.4 ps at SS against 29.2 ps, within the
+limit of 42.35 ps. The worst register is ``u_relayout.a_data[44]``,
+clocked late at 485.9 ps against a mean of 452.5 ps. The ECO's port clock
+moves set the score input registers early of the mean, which lowers the
+mean.
+
+SLVT share at the top: 3,962 SLVT cells (5.8%) against 3,065 (3.9%). Each
+SLVT cell was followed through its fan-out to the registers, gates, RAMs,
+tiles and ports that it reaches, and counted under the modules found
+there. The next table gives the counts at three stages.
+
+==========================  ========  ========  ========  ========  ========  ========
+Cone reaches                Place     Place     Tree      Tree      Final     Final
+                            1.1       1.2       1.1       1.2       1.1       1.2
+==========================  ========  ========  ========  ========  ========  ========
+row statistics only         2,692     2,767     835       1,943     864       2,086
+feeder only                 41        1,670     61        58        88        56
+output ports only           290       1,090     348       423       348       423
+tiles and score buffers     510       832       690       402       1,231     879
+other and mixed             608       702       497       479       534       518
+total                       4,141     7,061     2,431     3,305     3,065     3,962
+==========================  ========  ========  ========  ========  ========  ========
+
+The feeder's extra SLVT cells at placement are gone after the clock tree
+stage. The difference that stays lies in the row statistics' own paths,
+and it arises in the clock tree stage's setup repair, which sizes all
+cells together. In release 1.2 that repair started from 160 failing ends
+against 11, with a worst slack of -1,264 ps against -107 ps. A replay of
+the stage up to the chain reorder gave the 160 ends as 9 scan outputs,
+108 clock gate enables and 43 others. The worst is
+``u_feeder.skid_data[444]`` into ``scan_out[3]``: the reorder by clock leaf
+left that chain's last flop far from its port, with 127.8 fF on its QN
+output. The repair resized 35,726 cells and changed the threshold of
+18,088 (release 1.1: 23,880 and 12,907). After it the worst internal path
+of the row statistics had +48.1 ps at SS (release 1.1: +65.3 ps), so those
+cells are not needed for setup there, and no later stage swaps a
+threshold back.
+
+Idle power of the top's cells: 7.44 mW against 7.03 mW, so idle/full
+rose from 0.054 to 0.055. The whole difference is in the clock cells. The
+next table gives their power at idle load (typical corner).
+
+====================  ========  ========  ============  ============
+Clock cells           Cells     Cells     Power, mW     Power, mW
+                      1.1       1.2       1.1           1.2
+====================  ========  ========  ============  ============
+upper tree            198       211       0.805         1.164
+leaf buffers          1,027     816       4.809         4.847
+clock gates           3,128     3,128     1.090         1.098
+all                   4,353     4,155     6.705         7.109
+====================  ========  ========  ============  ============
+
+The rise is in the upper tree, whose buffers drew 0.33 against 0.58 mW of
+internal power. Its wire capacitance is about the same (632 against
+608 fF on the core clock), but the tree stage built it from 81 nets
+against 45, with 71 BUFx16f buffers against 50, on the placement of the
+new feeder. The leaf level has 211 fewer buffers for the same power.
+
+Static IR drop on VDD at the top: 1.43% against 1.08%, within 1.7%. The
+worst point lies at the east end of the rows, at (359.2, 70.5) um, on the
+leaf buffer ``clkbuf_leaf_58_core_clk`` (BUFx16f). At idle load it draws
+53.2 uW, the most of any leaf buffer, and two BUFx16f buffers of the upper
+tree stand within 14 um of it. Release 1.1 has clock buffers of about the
+same power at that place (102 against 87 uW within 15 um at idle). The
+drop figure of release 1.1 could not be repeated here: a run of the ir
+check alone on its rebuilt layout counted no tile power and read 0.95%.
+The cause of the higher drop is therefore not shown.
+
+The tile's placed cells (33,959 against 33,457) and cell area also rose.
+The tile's synthesis maps the logic round the removed bypass differently,
+and its layout repair adds the rest (specification, section on the tile's
+maximum store).
 
 Not checked
 ===========
 
-- The release run has to be repeated after the power figure is recorded
-  again. Its outcome is not known.
-- ``make ci`` was not timed on this commit.
-- The tile's clock window (tile 4 at +65.2 ps) and the hold cell aim (6,414
-  against 5,000) are missed and stand in the pending list.
+- The tiles' clock window (tile 4 at +65.2 ps, tile 3 at +34.2 ps and tile
+  6 at +31.5 ps from the top's mean at SS, against 30 ps) and the hold
+  cell aim (6,414 against 5,000) are missed and stand in the pending list.
+- The planned clock trunk of record top-09-area-and-hold was not built.
+- The SLVT cells of the row statistics were not given back to LVT or RVT
+  on the routed layout. The flow has no threshold recovery step.
+- The chains' last flops were not moved next to their scan outputs in the
+  reorder, so the effect of that change on the tree stage's repair was
+  not measured.

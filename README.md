@@ -9,7 +9,7 @@ online softmax, and delivers the E4M3 block in A-operand register layout on a
 sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 (847 ps) at SS, 0.63 V, 100 C.
 
-![Routed top level of commit d09bece, the release 1.2 candidate (record release-1.2)](runs/smx_top.png)
+![Routed top level of release 1.2, commit 278167e (record release-1.2)](runs/smx_top.png)
 
 ## Releases
 
@@ -19,140 +19,97 @@ Each release is named by its commit. The repository carries no tags.
 |---|---|---|---|
 | 1.0 | `fbf5661` | first release | tile and top SIGNOFF PASS with the release bars (record release-1.0) |
 | 1.1 | `3358249` | a clock gate in front of each score buffer, so that a RAM's clock runs only in a cycle with an access (record top-08-ram-clock-gates) | tile and top SIGNOFF PASS with the release bars (record release-1.1) |
+| 1.2 | `278167e` | feeder stages stored in alternating polarity, the tile's unused store bypass removed, a testbench check of the score buffers' clock gates, the top's hold cells sized once on the routed layout (records top-09-area-and-hold, top-10-hold-sizing) | tile and top SIGNOFF PASS with the release bars (record release-1.2) |
 
 ## Targets
 
-Every figure below comes from the release 1.1 run, record release-1.1: in a
-clean clone of commit `44adf82`, `make signoff views check-views` built both
+Every figure below comes from the release 1.2 run, record release-1.2: in
+a clean clone of commit `278167e` from an empty build folder, one
+`make -j2 signoff views check-views SIGNOFF_FLAGS=--release` built both
 levels to GDS, ran the sign-off command with the release bars on the tile
-and then on the top, ran the project's own target scripts and wrote and
-read back the hand-off views, all on the same databases. The record tells
-how the command was started twice in the same build folder. The column Run names the check or script of that run.
+and on the top, ran the project's own target scripts and wrote and read
+back the hand-off views, all on the same databases. Release 1.1's figures
+are given in brackets. The column Run names the check or script of that
+run; "flow" marks a figure of the final stage's own report.
 
-| Target | Specification | Measured in release 1.1 | Run |
-|---|---|---|---|
-| Core clock at SS, tile | 847 ps | setup +13.5 ps at SS, hold +4.7 ps at FF (sign-off, 30 of 30 slack items) | release-1.1 (slack); tile-06-rebuild |
-| Core clock at SS, top | 847 ps | setup +7.9 ps at SS, hold +0.2 ps at FF (sign-off, 36 of 36 slack items); flat with the tiles +6.5 ps and +5.1 ps | release-1.1 (slack, flat_timing.py); top-08-ram-clock-gates |
-| Port registers from the mean clock arrival | at most 42.35 ps | top 29.2 ps (SS), 25.6 ps (TT), 26.5 ps (FF); tile 10.7 ps (SS) | release-1.1 (clocks) |
-| Throughput | 1 block / 64 cycles | 64 cycles | release-1.1 (bench, goals) |
-| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.1 (bench) |
-| Tile cells | about 36,000 | 28,578 synthesized, 33,457 placed | release-1.1 (sign-off report) |
-| Top cells (own) | about 28,000 | 53,271 synthesized, 78,198 placed | release-1.1 (sign-off report) |
-| Tile utilization | 68% | 68.1% | release-1.1 (sign-off report) |
-| Channels between macros | at most 12 um | at most 11.93 um | release-1.1 (check_floorplan.py) |
-| SLVT share | at most 35% per level | tile 20.7%, top 3.9% | release-1.1 (vt_mix.py) |
-| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | release-1.1 (gating_share.py) |
-| Idle power / full load | at most 15% | 5.4% standard cells; 5.2% with the RAMs (estimate) | release-1.1 (power_loads.py) |
-| Decode power / full load | at most 35% | 26.0% standard cells; 24.2% with the RAMs (estimate) | release-1.1 (power_loads.py) |
-| Static IR drop | 0.8% tile, 1.7% top | tile 0.33%; top VDD 1.08%, VSS 1.17% | release-1.1 (ir) |
-| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.1 (routing, drc) |
-| Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | release-1.1 (scan_shift.py) |
-| Mutants caught | 85% all, 70% control | tile 90% and 100%, top 90% and 90% | release-1.1 (mutants) |
-
-The score buffers' clocks are gated in release 1.1. The power run reads
-the RAM clock pins on the gated nets: at idle no RAM is clocked, at decode
-load only the two RAMs of the busy tile (9.3% of RAM clock edges over the
-sixteen), and at full load all sixteen in every cycle of the block stream.
-The RAMs then draw 44.5, 2.1 and 7.1 mW at full, idle and decode load,
-against 55.3, 52.9 and 53.2 mW in release 1.0 (typical RAM view, an
-estimate; record top-08-ram-clock-gates).
-
-The top's cell count is over the plan. In release 1.1 about 10,500 of its
-synthesized cells were one inverter for each flop of the feeder's pipeline,
-because the kit's scan flop has only an inverted output, and 9,964 of the
-routed cells were hold cells. The top synthesized to 53,271 cells against a
-locked ceiling of 56,000.
-
-## Since release 1.1
-
-The main branch holds the changes of release 1.2, which is not released.
-The feeder's distribution slices store alternate stages inverted, which
-removes 8,466 synthesized cells. The tile's unused store bypass is gone, and
-a testbench check holds every score RAM to a clock edge only with an access.
-The flow extracts routed wires as sign-off does, reorders the scan chains by
-clock leaf after the tree, and sizes the top's hold cells once, on the
-routed and extracted layout (records top-09-area-and-hold and
-top-10-hold-sizing).
-
-The figures below come from the release run of commit `d09bece` (record
-release-1.2): both levels built to GDS in a clean clone from an empty build
-folder, the sign-off command with the release bars on the tile and then on
-the top, the project's own target scripts and the views, all on the same
-databases. The tile passed. The top failed only its record check, on a
-power figure recorded without the tiles' power (section 4 of that record).
-
-| Target | Specification | Measured at commit `d09bece` (release 1.1) | Run |
+| Target | Specification | Measured in release 1.2 (release 1.1) | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 847 ps | setup +20.8 ps at SS, hold +5.1 ps at FF (+13.5, +4.7) | release-1.2 (slack) |
-| Core clock at SS, top | 847 ps | setup +23.6 ps at SS, hold +8.0 ps at FF (+7.9, +0.16); flat with the tiles +20.4 ps and +5.1 ps | release-1.2 (slack, flat_timing.py) |
-| Port registers from the mean clock arrival | at most 42.35 ps | top 33.4 ps (SS), 30.6 ps (TT), 29.8 ps (FF); tile 9.1 ps (SS) | release-1.2 (clocks) |
+| Core clock at SS, top | 847 ps | setup +23.6 ps at SS, hold +8.0 ps at FF (+7.9, +0.16); flat with the tiles +20.4 ps and +5.1 ps (+6.5, +5.1) | release-1.2 (slack, flat_timing.py) |
+| Port registers from the mean clock arrival | at most 42.35 ps | top 33.4 ps (SS), 30.6 ps (TT), 29.8 ps (FF); tile 9.1 ps (SS) (29.2, 25.6, 26.5; 10.7) | release-1.2 (clocks) |
 | Tile clock pin, minimum period at SS | 847 ps | +19.6 ps (+5.7) | release-1.2 (slack) |
-| Tiles' clock pins from the top's mean | within 30 ps | tile 4 +65.2 ps, tile 3 +34.2 ps, tile 6 +31.5 ps at SS (tile 4 +78.5 ps) | flow (clock.rpt) |
-| Top hold cells | at most 5,000 (release 1.2 aim) | 6,414 (9,964) | flow (hold_cells.rpt) |
-| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed | release-1.2 (size, cell_classes.py) |
-| Top cells (own) | about 28,000 | 44,492 synthesized (53,271), 68,236 placed (78,198) | release-1.2 (size, cell_classes.py) |
+| Tiles' clock pins from the top's mean | within 30 ps | **missed**: tile 4 +65.2 ps, tile 3 +34.2 ps, tile 6 +31.5 ps at SS (tile 4 +78.5 ps, tile 5 +65.3 ps) | flow (clock.rpt) |
+| Top hold cells | at most 5,000 (release 1.2 aim) | **missed**: 6,414 (9,964) | flow (hold_cells.rpt) |
+| Throughput | 1 block / 64 cycles | 64 cycles | release-1.2 (bench, goals) |
+| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.2 (bench) |
+| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed (28,578, 33,457) | release-1.2 (size, cell_classes.py) |
+| Top cells (own) | about 28,000 | **over**: 44,492 synthesized, 68,236 placed (53,271, 78,198) | release-1.2 (size, cell_classes.py) |
 | All levels, placed cells | | 339,908 (345,854) | cell_classes.py |
-| Tile utilization | 68% | 68.6% | release-1.2 (placement) |
+| Tile utilization | 68% | 68.6% (68.1%) | release-1.2 (placement) |
 | Channels between macros | at most 12 um | at most 11.93 um | check_floorplan.py |
-| SLVT share | at most 35% per level | tile 20.5%, top 5.8% | vt_mix.py |
-| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% | gating_share.py |
-| Idle power / full load | at most 15% | 5.5% standard cells; 5.4% with the RAMs (estimate) | power_loads.py |
-| Decode power / full load | at most 35% | 25.8% standard cells; 24.0% with the RAMs (estimate) | power_loads.py |
-| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.43%, VSS 1.18% | release-1.2 (ir) |
+| SLVT share | at most 35% per level | tile 20.5%, top 5.8% (20.7%, 3.9%) | vt_mix.py |
+| Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | gating_share.py |
+| Idle power / full load | at most 15% | 5.5% standard cells; 5.4% with the RAMs (5.4%, 5.2%; estimate) | power_loads.py |
+| Decode power / full load | at most 35% | 25.8% standard cells; 24.0% with the RAMs (26.0%, 24.2%; estimate) | power_loads.py |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.43%, VSS 1.18% (0.33%; 1.08%, 1.17%) | release-1.2 (ir) |
 | Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.2 (routing, drc) |
 | Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | scan_shift.py |
-| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7% and 90% | release-1.2 (mutants) |
+| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7% and 90% (90%, 90%) | release-1.2 (mutants) |
+
+The score buffers' clocks are gated since release 1.1. The power run reads
+the RAM clock pins on the gated nets: at idle no RAM is clocked, at decode
+load only the two RAMs of the busy tile, and at full load all sixteen in
+every cycle of the block stream (typical RAM view, an estimate; record
+top-08-ram-clock-gates).
+
+The top's cell count is over the plan. Release 1.2 removed the inverter
+behind each feeder flop by storing alternate stages inverted, which took
+the top from 53,271 to 44,492 synthesized cells, and sized the hold cells
+once on the routed layout, which took them from 9,964 to 6,414.
 
 ## Status
 
-Both levels are **signed off** in release 1.1 (commit `3358249`): in the
+Both levels are **signed off** in release 1.2 (commit `278167e`): in the
 release run both sign-off runs ended with SIGNOFF PASS, judged with the
-release bars (`--release`), every own target script passed, and the views
-read back with VIEWS PASS (record release-1.1). The clone stood beside the
-specification's lock folder, so the lock check was made; in a clone without
-it that check is not applicable.
-
-The main branch is not signed off. In the release run of commit `d09bece`
-the tile's sign-off run ended with SIGNOFF PASS with the release bars (28
-checks), and the top's with SIGNOFF FAIL: 29 checks passed and the record
-check failed on `power_mw` (261.94 mW measured, 136.67 mW recorded). The
-recorded figure came from a run of the power check made before the tile's
-report existed, which then counts no tile power. Every own target script
-passed and the views read back with VIEWS PASS. The figure is now
-recorded from the release databases (261.94 mW), and the release run must
-be repeated. `signoff/pending` lists three
-own items: the tiles' clock window, the top's hold cells against the aim of
-5,000, and the top's cell count against the requirements.
+release bars (`--release`), the tile with 28 checks and the top with 30,
+every own target script passed, and the views read back with VIEWS PASS
+(record release-1.2). The clone stood beside the specification's lock
+folder, so the lock check was made; in a clone without it that check is
+not applicable. An earlier release run of commit `d09bece` failed the
+top's record check, because the recorded power figure had been taken
+before the tile's report existed. The figure was recorded again, and the
+run was repeated. `signoff/pending` lists three own items: the tiles'
+clock window, the top's hold cells against the aim of 5,000, and the
+top's cell count against the requirements.
 
 The RTL is frozen. Release 1.1 changed it once after freeze, for the power
 record of release 1.0, and release 1.2 twice, for the synthesized cell
 report of record top-06 and the mutant report of release 1.0. The
 specification's section on RTL freeze lists the changes with their reasons.
 
-`make ci`, the test command, passed in a clean clone of commit `fac5387`
-with an empty home folder, in 48 minutes on a machine shared with a
-sign-off run. It was not timed on a later commit.
+`make ci`, the test command, passed in a clean clone of commit `278167e`
+with an empty home folder in 1,425 s (24 minutes), on a machine shared
+with the release run's sign-off of the top.
 
 ## What is open
 
-- Release 1.2 has no verdict at the top. The record file's power figure of
-  the top was wrong (see Status). It is recorded again, and the release run
-  must be repeated.
 - Top hold cells: 6,414 against an aim of 5,000 (release 1.1: 9,964). Of
   them 3,477 pad score inputs whose registers are clocked through the upper
   trunks that detour round the tiles (record top-10-hold-sizing).
 - The tiles' clocks: tile 4 is clocked 65.2 ps after the top's mean at SS,
-  tile 3 34.2 ps and tile 6 31.5 ps, against a plan of 30 ps. The trunk nets
-  above tiles 3, 4 and 7 detour round the tiles, because no horizontal
-  layer crosses a tile. A planned trunk with branch points in the channels
-  is derived in record top-09-area-and-hold and not built; a move of tile
-  4's leaf onto another trunk gave slews of 60 to 360 ps (record
-  top-10-hold-sizing).
+  tile 3 34.2 ps and tile 6 31.5 ps, against a plan of 30 ps. At the clock
+  tree stage every tile lies within 25.1 ps; the routed trunk above tiles
+  3, 4 and 7 detours round the tiles (301 um against a bounding box of
+  225 um), because no horizontal layer crosses a tile. A planned trunk
+  with branch points in the channels is derived in record
+  top-09-area-and-hold and not built; a move of tile 4's leaf onto another
+  trunk gave slews of 60 to 360 ps (record top-10-hold-sizing).
 - Figures worse than release 1.1, within their limits: port registers at
   the top 33.4 ps (29.2 ps), static IR drop on VDD 1.43% (1.08%), SLVT share
   at the top 5.8% (3.9%) and the top's idle power ratio 0.055 (0.054). The
-  causes of the IR drop and the idle power are not traced (record
-  release-1.2).
+  record release-1.2 traces each to its cause. The SLVT cells of the row
+  statistics that the clock tree stage's repair left are not needed for
+  setup, and the flow has no step that gives them back.
 - The tile's utilization is 68.6% against the plan's 68%, up from 68.1%
   with the layout's repair.
 - The capture of a scan test with the RAM gates is not simulated; the scan
@@ -161,7 +118,7 @@ sign-off run. It was not timed on a later commit.
   the view's clock energy gives 3.2 mW to a RAM selected in every cycle.
 - The locked cell ceilings (72,000 for the tile and 56,000 for the top) are
   twice the requirements' figures of about 36,000 and 28,000. The sign-off
-  runs judge the locked figures; the targets tables give the requirements'.
+  runs judge the locked figures; the targets table gives the requirements'.
 - The sign-off command's rtl check, the RTL against the synthesized
   netlist, is not a full proof (in release 1.1, 341 of the tile's 9,866
   compare points and 83 of 73,179 of the top's rested on 20,000 random
@@ -189,6 +146,9 @@ sign-off command on the tile and then on the top, and runs the project's own
 target scripts; `make signoff SIGNOFF_FLAGS=--release` adds the release
 bars to both sign-off runs, as the release run did. `make views` writes the hand-off views of both levels and
 `make check-views` reads them back; the integration notes list them.
+`make vt-cones-top` counts the top's SLVT cells by the modules that their
+fan-out reaches, and `make clock-power-top` gives the clock cells' power
+at idle load by class (record release-1.2).
 
 `make equiv-feeder` repeats the register by register proofs of the feeder
 against release 1.1 (specification, section 1.3 "Feeder register polarity")
