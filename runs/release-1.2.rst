@@ -282,14 +282,19 @@ against 45, with 71 BUFx16f buffers against 50, on the placement of the
 new feeder. The leaf level has 211 fewer buffers for the same power.
 
 Static IR drop on VDD at the top: 1.43% against 1.08%, within 1.7%. The
-worst point lies at the east end of the rows, at (359.2, 70.5) um, on the
-leaf buffer ``clkbuf_leaf_58_core_clk`` (BUFx16f). At idle load it draws
-53.2 uW, the most of any leaf buffer, and two BUFx16f buffers of the upper
-tree stand within 14 um of it. Release 1.1 has clock buffers of about the
-same power at that place (102 against 87 uW within 15 um at idle). The
-drop figure of release 1.1 could not be repeated here: a run of the ir
-check alone on its rebuilt layout counted no tile power and read 0.95%.
-The cause of the higher drop is therefore not shown.
+power and ir checks were run alone on release 1.1's rebuilt layout, after
+a full sign-off run of its tile in the same build folder, and read VDD
+1.08% and VSS 1.17%, as its release record. Their voltage maps were
+compared with the release run's. Release 1.1's worst VDD point is at the
+RAM ``u_buf_1_1.u_ram`` (7.57 mV), where release 1.2 reads 7.59 mV. Release
+1.2's worst drop is a single spot: the 9 nodes over 8 mV all lie on one
+rail segment at y = 70.5 um, from x = 358.6 to 359.9 um, at the east end
+of the rows, under the leaf buffer ``clkbuf_leaf_58_core_clk`` (BUFx16f,
+10.02 mV). It draws 53.2 uW at idle load, the most of any leaf buffer, and
+two BUFx16f buffers of the upper tree stand within 14 um of it. Release
+1.1 has a BUFx16f leaf buffer 2.5 um from that place, where its map reads
+6.42 mV. The higher figure is therefore the clock tree stage's placement
+of one large leaf buffer at a rail's end, not a change of the grid.
 
 The tile's placed cells (33,959 against 33,457) and cell area also rose.
 The tile's synthesis maps the logic round the removed bypass differently,
