@@ -15,3 +15,13 @@ if {$::design eq "smx_top"} {
 if {$::design eq "smx_top"} {
   set_extraction_rules_file $::env(RCX_RULES)
 }
+
+# Clock trunks of the route stage (flow/top/route.tcl) on their layers and
+# within their lengths, which the global and detailed router keep to.
+if {[info exists ::clock_trunks]} {
+  foreach trunk $::clock_trunks {
+    lassign $trunk name length
+    set_net_routing -layers $::env(CLOCK_TRUNK_LAYERS) -max_length $length [get_nets $name]
+  }
+  puts "upper clock nets given layers and lengths: [llength $::clock_trunks]"
+}
