@@ -109,9 +109,16 @@ top.TIMING_CORNERS       := SS FF
 # ----------------------------------------------------------------------------
 top.route.settings := MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT \
                       CTS_WIRE_LAYER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_DONT_USE HOLD_CELLS \
-                      SCAN_CHAINS CLOCK_TREE_BUILT TIMING_CORNERS
+                      SCAN_CHAINS CLOCK_TREE_BUILT TIMING_CORNERS \
+                      CLOCK_TRUNK_LAYERS CLOCK_TRUNK_STRETCH CLOCK_TRUNK_ALLOWANCE
 
 top.ROUTING_ADJUSTMENT      := 0.25
+
+# Clock trunks: layers, and the longest wire as a multiple of the pins'
+# bounding box plus an allowance in microns (flow/top/route.tcl)
+top.CLOCK_TRUNK_LAYERS      := M6-M7
+top.CLOCK_TRUNK_STRETCH     := 1.15
+top.CLOCK_TRUNK_ALLOWANCE   := 10.0
 
 # The route stage's repair times its own extraction, which reads some long
 # wires faster than sign-off's, so it aims 10 ps above the period, as the
