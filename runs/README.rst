@@ -75,6 +75,10 @@ release-1.2        sign-off,   +20.8       0           +5.1       n/a           
                    tile
 release-1.2        sign-off,   +23.6       0           +8.0       n/a                  0      68,236
                    top
+top-11             route       +9.8        0           -7.2       n/a                  0      74,014
+top-11             final       +29.2       0           +8.1       n/a                  0      67,772
+release-1.3        sign-off,   +29.4       0           +8.0       n/a                  0      67,772
+                   top
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
@@ -121,6 +125,14 @@ release 1.2, made with the release bars in a clean clone of commit
 of the earlier release run of commit d09bece, built from commit 53d3fad,
 whose top failed only its record check (record release-1.2).
 
-The picture ``smx_top.png`` shows the top of release 1.2 (record
-release-1.2), drawn from its final DEF at 1.4 um a pixel. The record views reads back the hand-off views
+The top-11 rows are the trial of the clock trunks held to M6 and M7 and to
+their priced length, on a copy of release 1.2's build folder from its clock
+tree stage on (record top-11-clock-trunks); they count 12,139 and 5,916 hold
+cells. The release-1.3 row is the top's sign-off run of release 1.3, made
+with the release bars in a clean clone of commit 48189e2 from an empty
+build folder, on a layout byte for byte that of the trial. Release 1.3's
+tile is release 1.2's.
+
+The picture ``smx_top.png`` shows the top of release 1.3 (record
+release-1.3), drawn from its final DEF by ``make picture-top``. The record views reads back the hand-off views
 built from the final databases of records top-06 and top-07.

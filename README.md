@@ -9,7 +9,7 @@ online softmax, and delivers the E4M3 block in A-operand register layout on a
 sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 (847 ps) at SS, 0.63 V, 100 C.
 
-![Routed top level of release 1.2, commit 278167e (record release-1.2)](runs/smx_top.png)
+![Routed top level of release 1.3, commit 48189e2 (record release-1.3)](runs/smx_top.png)
 
 ## Releases
 
@@ -20,41 +20,42 @@ Each release is named by its commit. The repository carries no tags.
 | 1.0 | `fbf5661` | first release | tile and top SIGNOFF PASS with the release bars (record release-1.0) |
 | 1.1 | `3358249` | a clock gate in front of each score buffer, so that a RAM's clock runs only in a cycle with an access (record top-08-ram-clock-gates) | tile and top SIGNOFF PASS with the release bars (record release-1.1) |
 | 1.2 | `278167e` | feeder stages stored in alternating polarity, the tile's unused store bypass removed, a testbench check of the score buffers' clock gates, the top's hold cells sized once on the routed layout (records top-09-area-and-hold, top-10-hold-sizing) | tile and top SIGNOFF PASS with the release bars (record release-1.2) |
+| 1.3 | `48189e2` | the top's clock trunks routed on M6 and M7 within their priced length, which brings every tile's clock within the plan's 30 ps (record top-11-clock-trunks) | tile and top SIGNOFF PASS with the release bars (record release-1.3) |
 
 ## Targets
 
-Every figure below comes from the release 1.2 run, record release-1.2: in
-a clean clone of commit `278167e` from an empty build folder, one
+Every figure below comes from the release 1.3 run, record release-1.3: in
+a clean clone of commit `48189e2` from an empty build folder, one
 `make -j2 signoff views check-views SIGNOFF_FLAGS=--release` built both
 levels to GDS, ran the sign-off command with the release bars on the tile
 and on the top, ran the project's own target scripts and wrote and read
-back the hand-off views, all on the same databases. Release 1.1's figures
-are given in brackets. The column Run names the check or script of that
+back the hand-off views, all on the same databases. Release 1.3's tile is
+release 1.2's. Release 1.1's figures are given in brackets. The column Run names the check or script of that
 run; "flow" marks a figure of the final stage's own report.
 
-| Target | Specification | Measured in release 1.2 (release 1.1) | Run |
+| Target | Specification | Measured in release 1.3 (release 1.1) | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 847 ps | setup +20.8 ps at SS, hold +5.1 ps at FF (+13.5, +4.7) | release-1.2 (slack) |
-| Core clock at SS, top | 847 ps | setup +23.6 ps at SS, hold +8.0 ps at FF (+7.9, +0.16); flat with the tiles +20.4 ps and +5.1 ps (+6.5, +5.1) | release-1.2 (slack, flat_timing.py) |
-| Port registers from the mean clock arrival | at most 42.35 ps | top 33.4 ps (SS), 30.6 ps (TT), 29.8 ps (FF); tile 9.1 ps (SS) (29.2, 25.6, 26.5; 10.7) | release-1.2 (clocks) |
-| Tile clock pin, minimum period at SS | 847 ps | +19.6 ps (+5.7) | release-1.2 (slack) |
-| Tiles' clock pins from the top's mean | within 30 ps | **missed**: tile 4 +65.2 ps, tile 3 +34.2 ps, tile 6 +31.5 ps at SS (tile 4 +78.5 ps, tile 5 +65.3 ps) | flow (clock.rpt) |
-| Top hold cells | at most 5,000 (release 1.2 aim) | **missed**: 6,414 (9,964) | flow (hold_cells.rpt) |
-| Throughput | 1 block / 64 cycles | 64 cycles | release-1.2 (bench, goals) |
-| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.2 (bench) |
-| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed (28,578, 33,457) | release-1.2 (size, cell_classes.py) |
-| Top cells (own) | about 28,000 | **over**: 44,492 synthesized, 68,236 placed (53,271, 78,198) | release-1.2 (size, cell_classes.py) |
-| All levels, placed cells | | 339,908 (345,854) | cell_classes.py |
-| Tile utilization | 68% | 68.6% (68.1%) | release-1.2 (placement) |
+| Core clock at SS, top | 847 ps | setup +29.4 ps at SS, hold +8.0 ps at FF (+7.9, +0.16); flat with the tiles +20.4 ps and +5.1 ps (+6.5, +5.1) | release-1.3 (slack, flat_timing.py) |
+| Port registers from the mean clock arrival | at most 42.35 ps | top 25.3 ps (SS), 22.8 ps (TT), 20.7 ps (FF); tile 9.1 ps (SS) (29.2, 25.6, 26.5; 10.7) | release-1.3 (clocks) |
+| Tile clock pin, minimum period at SS | 847 ps | +19.6 ps (+5.7) | release-1.3 (slack) |
+| Tiles' clock pins from the top's mean | within 30 ps | -14.3 to +24.3 ps at SS, -18.0 to +16.2 ps at FF (tile 4 +78.5 ps, tile 5 +65.3 ps at SS) | flow (clock.rpt) |
+| Top hold cells | at most 5,000 (release 1.2 aim) | **missed**: 5,916 (9,964) | flow (hold_cells.rpt) |
+| Throughput | 1 block / 64 cycles | 64 cycles | release-1.3 (bench, goals) |
+| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.3 (bench) |
+| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed (28,578, 33,457) | release-1.3 (size, cell_classes.py) |
+| Top cells (own) | about 28,000 | **over**: 44,492 synthesized, 67,772 placed (53,271, 78,198) | release-1.3 (size, cell_classes.py) |
+| All levels, placed cells | | 339,444 (345,854) | cell_classes.py |
+| Tile utilization | 68% | 68.6% (68.1%) | release-1.3 (placement) |
 | Channels between macros | at most 12 um | at most 11.93 um | check_floorplan.py |
 | SLVT share | at most 35% per level | tile 20.5%, top 5.8% (20.7%, 3.9%) | vt_mix.py |
 | Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | gating_share.py |
 | Idle power / full load | at most 15% | 5.5% standard cells; 5.4% with the RAMs (5.4%, 5.2%; estimate) | power_loads.py |
 | Decode power / full load | at most 35% | 25.8% standard cells; 24.0% with the RAMs (26.0%, 24.2%; estimate) | power_loads.py |
-| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.43%, VSS 1.18% (0.33%; 1.08%, 1.17%) | release-1.2 (ir) |
-| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.2 (routing, drc) |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.43%, VSS 1.18% (0.33%; 1.08%, 1.17%) | release-1.3 (ir) |
+| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.3 (routing, drc) |
 | Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | scan_shift.py |
-| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7% and 90% (90%, 90%) | release-1.2 (mutants) |
+| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7%, 90% (90%, 90%) | release-1.3 (mutants) |
 
 The score buffers' clocks are gated since release 1.1. The power run reads
 the RAM clock pins on the gated nets: at idle no RAM is clocked, at decode
@@ -65,49 +66,47 @@ top-08-ram-clock-gates).
 The top's cell count is over the plan. Release 1.2 removed the inverter
 behind each feeder flop by storing alternate stages inverted, which took
 the top from 53,271 to 44,492 synthesized cells, and sized the hold cells
-once on the routed layout, which took them from 9,964 to 6,414.
+once on the routed layout, which took them from 9,964 to 6,414. Release
+1.3's clock trunks took them to 5,916.
 
 ## Status
 
-Both levels are **signed off** in release 1.2 (commit `278167e`): in the
+Both levels are **signed off** in release 1.3 (commit `48189e2`): in the
 release run both sign-off runs ended with SIGNOFF PASS, judged with the
 release bars (`--release`), the tile with 28 checks and the top with 30,
 every own target script passed, and the views read back with VIEWS PASS
-(record release-1.2). The clone stood beside the specification's lock
+(record release-1.3). The clone stood beside the specification's lock
 folder, so the lock check was made; in a clone without it that check is
-not applicable. An earlier release run of commit `d09bece` failed the
-top's record check, because the recorded power figure had been taken
-before the tile's report existed. The figure was recorded again, and the
-run was repeated. `signoff/pending` lists three own items: the tiles'
-clock window, the top's hold cells against the aim of 5,000, and the
-top's cell count against the requirements.
+not applicable. Release 1.2 (commit `278167e`) passed the same way (record
+release-1.2). `signoff/pending` lists two own items: the top's hold cells
+against the aim of 5,000, and the top's cell count against the
+requirements.
 
 The RTL is frozen. Release 1.1 changed it once after freeze, for the power
 record of release 1.0, and release 1.2 twice, for the synthesized cell
 report of record top-06 and the mutant report of release 1.0. The
 specification's section on RTL freeze lists the changes with their reasons.
+Release 1.3 changes only the top's route stage.
 
 `make ci`, the test command, passed in a clean clone of commit `278167e`
 with an empty home folder in 1,425 s (24 minutes), on a machine shared
-with the release run's sign-off of the top.
+with the release run's sign-off of the top. It was not timed on commit
+`48189e2`, whose ECO stage of the top took 1,560 s against 526 s, so the
+test command is expected to take about 40 minutes there, over the aim of
+30.
 
 ## What is open
 
-- Top hold cells: 6,414 against an aim of 5,000 (release 1.1: 9,964). Of
-  them 3,477 pad score inputs whose registers are clocked through the upper
-  trunks that detour round the tiles (record top-10-hold-sizing).
-- The tiles' clocks: tile 4 is clocked 65.2 ps after the top's mean at SS,
-  tile 3 34.2 ps and tile 6 31.5 ps, against a plan of 30 ps. At the clock
-  tree stage every tile lies within 25.1 ps; the routed trunk above tiles
-  3, 4 and 7 detours round the tiles (301 um against a bounding box of
-  225 um), because no horizontal layer crosses a tile. A planned trunk
-  with branch points in the channels is derived in record
-  top-09-area-and-hold and not built; a move of tile 4's leaf onto another
-  trunk gave slews of 60 to 360 ps (record top-10-hold-sizing).
-- Figures worse than release 1.1, within their limits: port registers at
-  the top 33.4 ps (29.2 ps), static IR drop on VDD 1.43% (1.08%), SLVT share
-  at the top 5.8% (3.9%) and the top's idle power ratio 0.055 (0.054). The
-  record release-1.2 traces each to its cause. The SLVT cells of the row
+- Top hold cells: 5,916 against an aim of 5,000 (release 1.1: 9,964,
+  release 1.2: 6,414). Of them 2,993 pad score inputs, whose minimum input
+  delay is 0 (records top-10-hold-sizing, top-11-clock-trunks).
+- The top's ECO stage takes 26 minutes with the clock trunks held to their
+  layers and lengths, most of it in the detailed route of one gated clock
+  net, and `make ci` is expected to miss its aim of 30 minutes by that.
+- Figures worse than release 1.1, within their limits: static IR drop on
+  VDD 1.43% (1.08%), SLVT share at the top 5.8% (3.9%) and the top's
+  idle power ratio 0.055 (0.054). The record release-1.2 traces each to its
+  cause. The SLVT cells of the row
   statistics that the clock tree stage's repair left are not needed for
   setup, and the flow has no step that gives them back.
 - The tile's utilization is 68.6% against the plan's 68%, up from 68.1%
