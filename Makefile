@@ -124,6 +124,10 @@ FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl $(LAYOUT_HOOKS)/*.tcl))
 tile.eco.inputs := $(sort $(wildcard flow/eco/*.tcl) $(LAYOUT_HOOKS)/eco/repair.tcl)
 top.eco.inputs  := $(sort $(wildcard flow/eco/*.tcl $(LAYOUT_HOOKS)/eco/*.tcl))
 
+# The top's route stage ends with a hold round on the extraction of the
+# reports, with the ECO's placement and routing procedures and hold hook.
+top.route.inputs := flow/eco/layout.tcl $(LAYOUT_HOOKS)/eco/hold.tcl
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

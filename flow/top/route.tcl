@@ -9,6 +9,7 @@ source flow/common/scan_stitch.tcl
 source flow/top/scan_trace.tcl
 source flow/top/clock_report.tcl
 source flow/top/hold_cells.tcl
+source flow/eco/layout.tcl
 
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -18,16 +19,40 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # ----------------------------------------------------------------------------
 # Clock trunks
 # ----------------------------------------------------------------------------
-# The clock nets above the leaf buffers keep to the upper layers and to about
-# the length of their pins' bounding box, which the tree builder priced them
-# at. Left free, the trunks over tiles 3, 4 and 7 detoured round the tiles and
-# clocked tile 4 50 ps late.
+# The clock nets that drive clock buffers keep to the upper layers and to
+# about the length of their pins' bounding box, which the tree builder priced
+# them at. Left free, the trunks over tiles 3, 4 and 7 detoured round the
+# tiles and clocked tile 4 50 ps late. Some leaf nets also drive a buffer of
+# the next level, and one of them left free clocked tile 6 11 ps late. Only
+# the trees that start at a clock port are held. With the trees behind the
+# clock gates held as well, the ECO's router took 1,560 s against 526 s.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set clock_trunks {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![string match clknet_* $name] || [string match *leaf* $name] || [$net getSigType] ne "CLOCK"} {
+  if {![string match clknet_* $name] || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set from_port 0
+  foreach port $clock_ports {
+    if {[string match *_$port $name]} {
+      set from_port 1
+    }
+  }
+  set drives_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[get_property [get_cells [[$iterm getInst] getName]] liberty_cell] is_buffer]} {
+      set drives_buffer 1
+    }
+  }
+  if {!$from_port || !$drives_buffer} {
     continue
   }
   set xs {}
@@ -84,6 +109,28 @@ detailed_route \
 unset_dont_use $::env(HOLD_CELLS)
 run_hook routed
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ----------------------------------------------------------------------------
+# Hold on the sign-off extraction
+# ----------------------------------------------------------------------------
+# The repair above times the layout tool's own extraction, which reads some
+# long clock wires early at FF (13 ps on a row statistics leaf). Ends that
+# miss on the extraction of the reports get delay cells in one more round,
+# as in the ECO.
+read_extracted $stage_dir $design
+if {[worst_slack -min -scene ff] < 0} {
+  set masters [dict get [layout_state] masters]
+  global_route -start_incremental
+  set_dont_use $::env(HOLD_DONT_USE)
+  unset_dont_use $::env(HOLD_CELLS)
+  run_hook eco/hold
+  unset_dont_use $::env(HOLD_DONT_USE)
+  set_dont_use $::env(DONT_USE_CELLS)
+  set placed [place_changed $masters]
+  global_route -end_incremental
+  unroute $placed {}
+  mend_routes $stage_dir
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
