@@ -13,6 +13,8 @@ source flow/eco/port_skew.tcl
 source flow/eco/layout.tcl
 source flow/eco/record.tcl
 source flow/top/hold_recovery.tcl
+source flow/top/score_pads.tcl
+source flow/top/tile_clocks.tcl
 
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -33,10 +35,11 @@ set changed   0
 # ----------------------------------------------------------------------------
 # Port register clocks
 # ----------------------------------------------------------------------------
-for {set round 1} {$round <= $::env(ECO_SKEW_ROUNDS) && [skew_outliers $figures]} {incr round} {
+set skew [add_tile_clocks [lindex $figures 1]]
+for {set round 1} {$round <= $::env(ECO_SKEW_ROUNDS) && [skew_outliers [list {} $skew]]} {incr round} {
   set masters [dict get [layout_state] masters]
   global_route -start_incremental
-  set moves [pull_port_registers [lindex $figures 1] [expr {$::env(ECO_SKEW_AIM) / 100.0}] \
+  set moves [pull_port_registers $skew [expr {$::env(ECO_SKEW_AIM) / 100.0}] \
     $::env(ECO_SKEW_REACH) $::env(ECO_SKEW_TRIES) $::env(ECO_CLOCK_SLEW) $::env(ECO_SKEW_BUFFERS)]
   set removed [remove_idle_buffers]
   lappend pulls {*}$moves {*}[lmap name $removed { format "removed  %-40s no load left" $name }]
@@ -57,6 +60,7 @@ for {set round 1} {$round <= $::env(ECO_SKEW_ROUNDS) && [skew_outliers $figures]
 
   read_extracted $stage_dir $design
   set figures [eco_figures $registers]
+  set skew    [add_tile_clocks [lindex $figures 1]]
 }
 
 # ----------------------------------------------------------------------------
@@ -116,6 +120,10 @@ for {set round 1} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   global_route -start_incremental
   set_dont_use $::env(HOLD_DONT_USE)
   unset_dont_use $::env(HOLD_CELLS)
+  if {$round == 1} {
+    pad_score_inputs $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) $::env(HOLD_CELLS) \
+      $stage_dir/score_pads.rpt
+  }
   run_hook eco/hold
   unset_dont_use $::env(HOLD_DONT_USE)
   set_dont_use $::env(DONT_USE_CELLS)
