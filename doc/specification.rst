@@ -920,6 +920,16 @@ the hold uncertainty of 8 ps are unchanged. On release 1.2's netlist
 this took the top from 15,847 hold cells to 6,414, with the setup margin at
 SS going from +5.6 to +22.9 ps in the flow (record top-10-hold-sizing).
 
+The input delay of the score bits counts from a register near the mean,
+so at FF the derate leaves about 20 to 30 ps of hold at each bit, alike at
+its head and its skid register. The ECO's first hold round therefore puts
+one delay cell behind the input buffer of each bit whose ends miss the
+margin, sized by the shortfall, and the repair then pads only the ends
+still short. The route stage also ends with one hold round on the
+sign-off extraction when hold misses there, because its repair times the
+layout tool's own extraction, which reads long gated clock wires up to
+13 ps early at FF (record top-12-score-pads).
+
 The tile clock pins are tapped from the tree net that brings each pin plus
 its view's latency closest to the top's mean. A trunk cannot cross a tile
 from east to west, because the tiles block M2 to M6 and the top's next
@@ -927,6 +937,15 @@ horizontal layer, M8, carries the power mesh. A trunk whose loads lie on
 both sides of a tile must therefore branch in a channel, or its route
 leaves the tree builder's estimate (in release 1.1 one trunk routed 264 um
 against 150 um and clocked tiles 4 and 5 62 and 49 ps late).
+
+The router therefore holds every net of the two port trees that drives a
+clock buffer to M6 and M7 and to at most 1.15 times its pins' bounding box
+plus 10 um. The trees behind the clock gates are left free, because held
+they made each detailed route of the ECO take several minutes. The ECO's
+port register pull also takes the tile clock pins, with the view's
+latency added, so that a tile over the pull's aim of 29.6 ps is moved
+toward the mean as a port register is (records top-11-clock-trunks and
+top-12-score-pads).
 
 Clock gating
 ------------
