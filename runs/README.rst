@@ -79,6 +79,12 @@ top-11             route       +9.8        0           -7.2       n/a           
 top-11             final       +29.2       0           +8.1       n/a                  0      67,772
 release-1.3        sign-off,   +29.4       0           +8.0       n/a                  0      67,772
                    top
+top-12 A           route       +23.8       0           +2.1       n/a                  0      73,360
+top-12 A           final       +40.5       0           +8.1       n/a                  0      66,521
+top-12 C           route       +7.7        0           +5.1       n/a                  0      73,454
+top-12 C2          final       +24.1       0           +8.1       n/a                  0      66,164
+release-1.4        sign-off,   +24.3       0           +8.0       n/a                  0      66,164
+                   top
 =================  ==========  ==========  ==========  =========  ===================  =====  ==========
 
 The top-floorplan runs used estimated tile views and are superseded. The
@@ -133,6 +139,15 @@ with the release bars in a clean clone of commit 48189e2 from an empty
 build folder, on a layout byte for byte that of the trial. Release 1.3's
 tile is release 1.2's.
 
-The picture ``smx_top.png`` shows the top of release 1.3 (record
-release-1.3), drawn from its final DEF by ``make picture-top``. The record views reads back the hand-off views
+The top-12 rows are trials from release 1.3's clock tree stage on (record
+top-12-score-pads): A holds only the port trees' upper clock nets, C also
+their leaf nets that drive buffers and adds the route stage's hold round,
+and C2 adds the tile clock pull to C's ECO; the ECO of each puts shared
+delay cells behind the score inputs. They count 4,761 (A) and 4,408 (C2)
+hold cells. The release-1.4 row is the top's sign-off run of release 1.4,
+made with the release bars in a clean clone of commit bb4f509 from an
+empty build folder, on a layout whose flow reports equal trial C2's.
+
+The picture ``smx_top.png`` shows the top of release 1.4 (record
+release-1.4), drawn from its final DEF by ``make picture-top``. The record views reads back the hand-off views
 built from the final databases of records top-06 and top-07.

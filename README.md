@@ -9,7 +9,7 @@ online softmax, and delivers the E4M3 block in A-operand register layout on a
 sixteen score buffers, L-shaped around a north-east notch, clocked at 1.18 GHz
 (847 ps) at SS, 0.63 V, 100 C.
 
-![Routed top level of release 1.3, commit 48189e2 (record release-1.3)](runs/smx_top.png)
+![Routed top level of release 1.4, commit bb4f509 (record release-1.4)](runs/smx_top.png)
 
 ## Releases
 
@@ -21,41 +21,42 @@ Each release is named by its commit. The repository carries no tags.
 | 1.1 | `3358249` | a clock gate in front of each score buffer, so that a RAM's clock runs only in a cycle with an access (record top-08-ram-clock-gates) | tile and top SIGNOFF PASS with the release bars (record release-1.1) |
 | 1.2 | `278167e` | feeder stages stored in alternating polarity, the tile's unused store bypass removed, a testbench check of the score buffers' clock gates, the top's hold cells sized once on the routed layout (records top-09-area-and-hold, top-10-hold-sizing) | tile and top SIGNOFF PASS with the release bars (record release-1.2) |
 | 1.3 | `48189e2` | the top's clock trunks routed on M6 and M7 within their priced length, which brings every tile's clock within the plan's 30 ps (record top-11-clock-trunks) | tile and top SIGNOFF PASS with the release bars (record release-1.3) |
+| 1.4 | `bb4f509` | one shared delay cell behind each score input buffer, only the port trees' clock nets held to their layers and lengths, a hold round at the end of the top's route stage, and the tiles' clock pins in the ECO's pull (record top-12-score-pads) | tile and top SIGNOFF PASS with the release bars (record release-1.4) |
 
 ## Targets
 
-Every figure below comes from the release 1.3 run, record release-1.3: in
-a clean clone of commit `48189e2` from an empty build folder, one
+Every figure below comes from the release 1.4 run, record release-1.4: in
+a clean clone of commit `bb4f509` from an empty build folder, one
 `make -j2 signoff views check-views SIGNOFF_FLAGS=--release` built both
 levels to GDS, ran the sign-off command with the release bars on the tile
 and on the top, ran the project's own target scripts and wrote and read
-back the hand-off views, all on the same databases. Release 1.3's tile is
+back the hand-off views, all on the same databases. Release 1.4's tile is
 release 1.2's. Release 1.1's figures are given in brackets. The column Run names the check or script of that
 run; "flow" marks a figure of the final stage's own report.
 
-| Target | Specification | Measured in release 1.3 (release 1.1) | Run |
+| Target | Specification | Measured in release 1.4 (release 1.1) | Run |
 |---|---|---|---|
 | Core clock at SS, tile | 847 ps | setup +20.8 ps at SS, hold +5.1 ps at FF (+13.5, +4.7) | release-1.2 (slack) |
-| Core clock at SS, top | 847 ps | setup +29.4 ps at SS, hold +8.0 ps at FF (+7.9, +0.16); flat with the tiles +20.4 ps and +5.1 ps (+6.5, +5.1) | release-1.3 (slack, flat_timing.py) |
-| Port registers from the mean clock arrival | at most 42.35 ps | top 25.3 ps (SS), 22.8 ps (TT), 20.7 ps (FF); tile 9.1 ps (SS) (29.2, 25.6, 26.5; 10.7) | release-1.3 (clocks) |
-| Tile clock pin, minimum period at SS | 847 ps | +19.6 ps (+5.7) | release-1.3 (slack) |
-| Tiles' clock pins from the top's mean | within 30 ps | -14.3 to +24.3 ps at SS, -18.0 to +16.2 ps at FF (tile 4 +78.5 ps, tile 5 +65.3 ps at SS) | flow (clock.rpt) |
-| Top hold cells | at most 5,000 (release 1.2 aim) | **missed**: 5,916 (9,964) | flow (hold_cells.rpt) |
-| Throughput | 1 block / 64 cycles | 64 cycles | release-1.3 (bench, goals) |
-| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.3 (bench) |
-| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed (28,578, 33,457) | release-1.3 (size, cell_classes.py) |
-| Top cells (own) | about 28,000 | **over**: 44,492 synthesized, 67,772 placed (53,271, 78,198) | release-1.3 (size, cell_classes.py) |
-| All levels, placed cells | | 339,444 (345,854) | cell_classes.py |
-| Tile utilization | 68% | 68.6% (68.1%) | release-1.3 (placement) |
+| Core clock at SS, top | 847 ps | setup +24.3 ps at SS, hold +8.0 ps at FF (+7.9, +0.16); flat with the tiles +20.4 ps and +5.1 ps (+6.5, +5.1) | release-1.4 (slack, flat_timing.py) |
+| Port registers from the mean clock arrival | at most 42.35 ps | top 25.8 ps (SS), 21.1 ps (TT), 20.5 ps (FF); tile 9.1 ps (SS) (29.2, 25.6, 26.5; 10.7) | release-1.4 (clocks) |
+| Tile clock pin, minimum period at SS | 847 ps | +19.6 ps (+5.7) | release-1.4 (slack) |
+| Tiles' clock pins from the top's mean | within 30 ps | **missed by 0.3 ps**: -15.1 to +30.3 ps at SS (tile 4), -18.9 to +17.2 ps at FF (tile 4 +78.5 ps, tile 5 +65.3 ps at SS) | flow (clock.rpt) |
+| Top hold cells | at most 5,000 (release 1.2 aim) | 4,408 (9,964); 4,811 with the repair's delay cells of other names | flow (hold_cells.rpt) |
+| Throughput | 1 block / 64 cycles | 64 cycles | release-1.4 (bench, goals) |
+| Latency, RAM read to A-operand byte | at most 16 cycles | 13 cycles, held by an RTL assertion in every testbench run | release-1.4 (bench) |
+| Tile cells | about 36,000 | 28,646 synthesized, 33,959 placed (28,578, 33,457) | release-1.4 (size, cell_classes.py) |
+| Top cells (own) | about 28,000 | **over**: 44,492 synthesized, 66,164 placed (53,271, 78,198) | release-1.4 (size, cell_classes.py) |
+| All levels, placed cells | | 337,836 (345,854) | cell_classes.py |
+| Tile utilization | 68% | 68.6% (68.1%) | release-1.4 (placement) |
 | Channels between macros | at most 12 um | at most 11.93 um | check_floorplan.py |
-| SLVT share | at most 35% per level | tile 20.5%, top 5.8% (20.7%, 3.9%) | vt_mix.py |
+| SLVT share | at most 35% per level | tile 20.5%, top 5.4% (20.7%, 3.9%) | vt_mix.py |
 | Flops behind clock gates | at least 92% | tile 99.6%, top 99.3% (synthesized netlists) | gating_share.py |
 | Idle power / full load | at most 15% | 5.5% standard cells; 5.4% with the RAMs (5.4%, 5.2%; estimate) | power_loads.py |
-| Decode power / full load | at most 35% | 25.8% standard cells; 24.0% with the RAMs (26.0%, 24.2%; estimate) | power_loads.py |
-| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.43%, VSS 1.18% (0.33%; 1.08%, 1.17%) | release-1.3 (ir) |
-| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.3 (routing, drc) |
+| Decode power / full load | at most 35% | 25.7% standard cells; 23.9% with the RAMs (26.0%, 24.2%; estimate) | power_loads.py |
+| Static IR drop | 0.8% tile, 1.7% top | tile 0.29%; top VDD 1.45%, VSS 1.18% (0.33%; 1.08%, 1.17%) | release-1.4 (ir) |
+| Router and deck violations | none | tile 0 and 0, top 0 and 0 (the deck on sampled windows) | release-1.4 (routing, drc) |
 | Scan shift through every chain | all chains | tile 4 of 4, top 17 of 17 | scan_shift.py |
-| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7%, 90% (90%, 90%) | release-1.3 (mutants) |
+| Mutants caught | 85% all, 70% control | tile 90% and 100%; top 96.7%, 90% (90%, 90%) | release-1.4 (mutants) |
 
 The score buffers' clocks are gated since release 1.1. The power run reads
 the RAM clock pins on the gated nets: at idle no RAM is clocked, at decode
@@ -67,44 +68,47 @@ The top's cell count is over the plan. Release 1.2 removed the inverter
 behind each feeder flop by storing alternate stages inverted, which took
 the top from 53,271 to 44,492 synthesized cells, and sized the hold cells
 once on the routed layout, which took them from 9,964 to 6,414. Release
-1.3's clock trunks took them to 5,916.
+1.3's clock trunks took them to 5,916, and release 1.4's shared delay
+cells behind the score inputs to 4,408.
 
 ## Status
 
-Both levels are **signed off** in release 1.3 (commit `48189e2`): in the
+Both levels are **signed off** in release 1.4 (commit `bb4f509`): in the
 release run both sign-off runs ended with SIGNOFF PASS, judged with the
 release bars (`--release`), the tile with 28 checks and the top with 30,
 every own target script passed, and the views read back with VIEWS PASS
-(record release-1.3). The clone stood beside the specification's lock
+(record release-1.4). The clone stood beside the specification's lock
 folder, so the lock check was made; in a clone without it that check is
-not applicable. Release 1.2 (commit `278167e`) passed the same way (record
-release-1.2). `signoff/pending` lists two own items: the top's hold cells
-against the aim of 5,000, and the top's cell count against the
-requirements.
+not applicable. Releases 1.2 (commit `278167e`) and 1.3 (commit `48189e2`)
+passed the same way (records release-1.2, release-1.3). `signoff/pending`
+lists two own items: tile 4's clock pin against the plan's 30 ps, and the
+top's cell count against the requirements.
 
 The RTL is frozen. Release 1.1 changed it once after freeze, for the power
 record of release 1.0, and release 1.2 twice, for the synthesized cell
 report of record top-06 and the mutant report of release 1.0. The
 specification's section on RTL freeze lists the changes with their reasons.
-Release 1.3 changes only the top's route stage.
+Releases 1.3 and 1.4 change only the top's route and ECO stages.
 
-`make ci`, the test command, passed in a clean clone of commit `278167e`
-with an empty home folder in 1,425 s (24 minutes), on a machine shared
-with the release run's sign-off of the top. It was not timed on commit
-`48189e2`, whose ECO stage of the top took 1,560 s against 526 s, so the
-test command is expected to take about 40 minutes there, over the aim of
-30.
+`make ci`, the test command, passed in a clean clone of commit `bb4f509`
+with an empty home folder in 1,869 s (31 minutes), beside the release
+run's layout and sign-off of both levels. On commit `48189e2` it had failed
+at the top's route stage gate (hold -7.2 ps), which release 1.4 mends
+(record top-12-score-pads).
 
 ## What is open
 
-- Top hold cells: 5,916 against an aim of 5,000 (release 1.1: 9,964,
-  release 1.2: 6,414). Of them 2,993 pad score inputs, whose minimum input
-  delay is 0 (records top-10-hold-sizing, top-11-clock-trunks).
-- The top's ECO stage takes 26 minutes with the clock trunks held to their
-  layers and lengths, most of it in the detailed route of one gated clock
-  net, and `make ci` is expected to miss its aim of 30 minutes by that.
+- Tile 4's clock pin plus its view latency lies +30.3 ps from the top's
+  mean at SS, 0.3 ps beyond the plan's 30 ps. The ECO's pull resized its
+  leaf buffer on an estimate that leaves out the view latency's rise with
+  slew (record top-12-score-pads).
+- The distribution stages still carry 1,463 hold cells: a stage and the
+  next are clocked behind different clock gates, whose trees the tree
+  builder does not balance against each other.
+- Setup at SS at the top is +24.3 ps, against +29.4 ps in release 1.3; the
+  worst path lies in the row statistics' power unit.
 - Figures worse than release 1.1, within their limits: static IR drop on
-  VDD 1.43% (1.08%), SLVT share at the top 5.8% (3.9%) and the top's
+  VDD 1.45% (1.08%), SLVT share at the top 5.4% (3.9%) and the top's
   idle power ratio 0.055 (0.054). The record release-1.2 traces each to its
   cause. The SLVT cells of the row
   statistics that the clock tree stage's repair left are not needed for
