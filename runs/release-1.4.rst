@@ -84,6 +84,9 @@ home folder in 1,869 s, beside the release run's layout and sign-off of
 both levels. Its stage gates passed at every stage of both levels, the
 top's route stage at setup +7.7 ps and hold +5.1 ps. On commit
 ``48189e2`` it had failed after 2,740 s at that gate, with hold at -7.2 ps.
+A second run, in a clean clone of commit ``ac747d6`` (this record's
+commit, which changes no input of the flow) on an otherwise idle machine,
+passed in 1,595 s, and the top's final DEF had the release's hash.
 
 Record file
 ===========

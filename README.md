@@ -90,11 +90,12 @@ report of record top-06 and the mutant report of release 1.0. The
 specification's section on RTL freeze lists the changes with their reasons.
 Releases 1.3 and 1.4 change only the top's route and ECO stages.
 
-`make ci`, the test command, passed in a clean clone of commit `bb4f509`
-with an empty home folder in 1,869 s (31 minutes), beside the release
-run's layout and sign-off of both levels. On commit `48189e2` it had failed
-at the top's route stage gate (hold -7.2 ps), which release 1.4 mends
-(record top-12-score-pads).
+`make ci`, the test command, passed in a clean clone of commit `ac747d6`
+with an empty home folder in 1,595 s (27 minutes) on an otherwise idle
+machine, and its top's final DEF had the release's hash. On commit
+`bb4f509` it passed in 1,869 s beside the release run. On commit `48189e2`
+it had failed at the top's route stage gate (hold -7.2 ps), which release
+1.4 mends (record top-12-score-pads).
 
 ## What is open
 
